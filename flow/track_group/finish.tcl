@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] ../common/signoff_rc.tcl]
 
-load_routed_stage $build_dir/10_route.odb
+load_routed_stage $build_dir/11_eco.odb
 set_routing_resources
+use_signoff_rc {slow fast}
 
 # FILL
 # Plain fill only, because decap placed after routing breaks Metal1 spacing (M1.b) in this kit.
@@ -22,12 +24,16 @@ write_verilog $build_dir/final/track_group.v
 write_sdc $build_dir/final/track_group.sdc
 
 # EXTRACTED TIMING
-# The rules hold one nominal model, so both corners read the same SPEF.
+# One nominal extraction, with the capacitance unit of each corner's copy scaled as sign-off scales it.
+# The nominal SPEF is the hand-off's; the corner copies serve the partition's timing views.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final/track_group.spef
+foreach corner {slow typ fast} {
+  write_corner_spef $build_dir/final/track_group.spef $corner $build_dir/final/track_group_$corner.spef
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final/track_group.spef
+  read_spef -corner $corner $build_dir/final/track_group_$corner.spef
 }
 sta::redirect_file_begin $build_dir/final_skew.txt
 report_clock_skew -setup -scenes slow

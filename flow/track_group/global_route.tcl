@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] ../common/signoff_rc.tcl]
 
 load_routed_stage $build_dir/8_cts.odb
 set_routing_resources
+use_signoff_rc {slow fast}
 
 # GLOBAL ROUTE
 # The router stops with an error on any overflow, so a database from this stage has none.
