@@ -1,14 +1,17 @@
 include = "signoff/asfe.limits.toml"
 design = "design.json"
 
-# The routed partition's views. Before the partition is routed, its placed views stand in.
+# The routed partition's views and stream, and the top's build. Before the partition is routed, its
+# placed views stand in; a trial build of either level is signed off by naming its folders here.
 [vars]
 partition_views = "build/track_group/final"
+partition_build = "build/track_group"
+top_build = "build/asfe"
 
 [files]
-synth = "build/asfe/synth.v"
-odb = "build/asfe/final.odb"
-gds = "build/asfe/final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 # PORT BUDGETS
 # trst_n also releases the falling-edge tdo register, so it gets a quarter of the tck period.
@@ -74,7 +77,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "track_group"
 lef = "$partition_views/track_group.lef"
-gds = "build/track_group/final.gds"
+gds = "$partition_build/final.gds"
 lib = { slow = "$partition_views/track_group_slow.lib", typical = "$partition_views/track_group_typ.lib", fast = "$partition_views/track_group_fast.lib" }
 
 # CROSSINGS

@@ -16,7 +16,7 @@ ASFE_OPENROAD = openroad -exit -no_init -threads $(ASFE_THREADS)
 ASFE_VIEW_FILES = $(ASFE_VIEWS)/track_group.lef $(ASFE_VIEWS)/track_group_slow.lib \
   $(ASFE_VIEWS)/track_group_typ.lib $(ASFE_VIEWS)/track_group_fast.lib
 # The flow SDC sources the crossing bounds beside it, so both count as its content.
-ASFE_COMMON := $(ASFE_FLOW)/settings.tcl $(ASFE_VIEW_FILES) $(wildcard $(dir $(ASFE_SDC))crossings.sdc)
+ASFE_COMMON := $(ASFE_FLOW)/settings.tcl $(ASFE_FLOW)/load.tcl flow/common/signoff_rc.tcl $(ASFE_VIEW_FILES) $(wildcard $(dir $(ASFE_SDC))crossings.sdc)
 ASFE_TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null | cut -d' ' -f2)
 export ASFE_BUILD ASFE_THREADS
 

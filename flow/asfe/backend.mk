@@ -1,8 +1,10 @@
 # ASFE BACKEND
 # The back end reads a copy of the routed partition's views, taken by views-asfe, so that a partition
 # run in progress never restarts the top. Every target below needs ASFE_VIEWS set to that copy.
+# ASFE_PARTITION names the partition build whose views and stream the top takes.
 ASFE_SNAPSHOT := $(ASFE_BUILD)/views
-ASFE_PARTITION_FINAL := build/track_group/final
+ASFE_PARTITION ?= build/track_group
+ASFE_PARTITION_FINAL := $(ASFE_PARTITION)/final
 ASFE_BACKEND_THREADS := 6
 ASFE_BACKEND_OPENROAD = openroad -exit -no_init -threads $(ASFE_BACKEND_THREADS)
 ASFE_BACKEND := $(ASFE_COMMON) $(ASFE_SDC) $(ASFE_FLOW)/backend.tcl $(ASFE_SNAPSHOT)/final_summary.txt
@@ -11,7 +13,7 @@ ASFE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ASFE_LEFS := $(ASFE_PLATFORM)/lef/sg13g2_tech.lef $(ASFE_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(ASFE_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(abspath $(ASFE_SNAPSHOT))/track_group.lef
 ASFE_GDS := $(ASFE_PLATFORM)/gds/sg13g2_stdcell.gds $(ASFE_SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
-  build/track_group/final.gds
+  $(ASFE_PARTITION)/final.gds
 # The memory's stream leaves some bit-cell kit cells empty, as the platform allows.
 ASFE_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
@@ -38,8 +40,8 @@ views-asfe:
 	  test -s $(ASFE_PARTITION_FINAL)/$$file || { echo "missing $(ASFE_PARTITION_FINAL)/$$file"; exit 1; }; \
 	  cmp -s $(ASFE_PARTITION_FINAL)/$$file $(ASFE_SNAPSHOT)/$$file || cp $(ASFE_PARTITION_FINAL)/$$file $(ASFE_SNAPSHOT)/; \
 	done
-	cmp -s build/track_group/final_summary.txt $(ASFE_SNAPSHOT)/final_summary.txt || \
-	  cp build/track_group/final_summary.txt $(ASFE_SNAPSHOT)/
+	cmp -s $(ASFE_PARTITION)/final_summary.txt $(ASFE_SNAPSHOT)/final_summary.txt || \
+	  cp $(ASFE_PARTITION)/final_summary.txt $(ASFE_SNAPSHOT)/
 
 $(addprefix $(ASFE_BUILD)/stamps/,7_stitch 8_cts 9_global_route 10_route final): | $(ASFE_BUILD)/logs
 $(ASFE_BUILD)/logs:
@@ -83,7 +85,7 @@ $(ASFE_BUILD)/klayout.lyt: $(ASFE_PLATFORM)/sg13g2.lyt $(ASFE_SNAPSHOT)/track_gr
 	  --lef-files $(ASFE_LEFS) --reference-dir $(ASFE_BUILD) --map-files $(ASFE_PLATFORM)/sg13g2.map
 
 $(ASFE_BUILD)/final.gds: export GDS_ALLOW_EMPTY = $(ASFE_EMPTY_CELLS)
-$(ASFE_BUILD)/final.gds: $(ASFE_BUILD)/final.odb $(ASFE_BUILD)/klayout.lyt build/track_group/final.gds \
+$(ASFE_BUILD)/final.gds: $(ASFE_BUILD)/final.odb $(ASFE_BUILD)/klayout.lyt $(ASFE_PARTITION)/final.gds \
   $(TG_FLOW)/stream_check.py
 	klayout -zz -rd design_name=asfe -rd in_def=$(ASFE_BUILD)/final.def -rd in_files="$(ASFE_GDS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ASFE_BUILD)/klayout.lyt -rd layer_map=$(ASFE_PLATFORM)/sg13g2.map \

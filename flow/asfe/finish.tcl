@@ -23,16 +23,16 @@ write_verilog $build_dir/final/asfe.v
 write_sdc $build_dir/final/asfe.sdc
 
 # EXTRACTED TIMING
-# The rules hold one nominal model, so every corner reads the same SPEF. The copies under the
-# corner names serve the flat skew check.
+# One nominal extraction, with the capacitance unit of each corner's copy scaled as sign-off scales it.
+# The copies under the corner names serve the flat skew check.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final/asfe.spef
-foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
-  file copy -force $build_dir/final/asfe.spef $build_dir/final/$corner.spef
+foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
+  write_corner_spef $build_dir/final/asfe.spef $corner $build_dir/final/$name.spef
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final/asfe.spef
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $build_dir/final/$name.spef
 }
 sta::redirect_file_begin $build_dir/final_skew.txt
 report_clock_skew -setup -scenes slow

@@ -128,9 +128,11 @@ if {[llength $removed]} {
 }
 
 # REPAIR ON ROUTED PARASITICS
-# Timing repair is left to the stage after the tree. Here the hold repair turned for over ten minutes
-# on one TAP shift path at -0.02 ns, and the setup repair on the late u_group0 clock without gain.
+# In runs/r010 timing repair was left to the stage after the tree, and the extracted top read -2.770 ns
+# on nets that global route had stretched. With the partition clocks balanced above, setup and hold
+# are repaired here too.
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 # A repeater that repair drops on a long net over a partition lies up to half a partition from the
 # nearest row, beyond the default displacement limit.
 global_route -start_incremental

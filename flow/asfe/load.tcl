@@ -33,12 +33,129 @@ proc read_views {corners} {
   }
 }
 
+source [file join [file dirname [info script]] ../common/signoff_rc.tcl]
+
 proc load_stage {odb corners} {
   global platform_dir build_dir sdc_file
   read_views $corners
   read_db $build_dir/$odb
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+  use_signoff_rc $corners
+}
+
+# CHANNELS
+# The band holds the top logic, and over a partition the top carries only the nets of the partition
+# beyond it and the clock (architecture, floorplan and grid). Left open, the channels between stacked
+# partitions drew top logic next to the far partition's pins: in runs/r010 the lock count of the rate
+# estimator sat half in the channel above u_group1 and half in the band, and its nets across u_group1
+# carried up to 157 fF from single-drive gates. The channels are closed to placement until the stitch,
+# which puts the partition output buffers there.
+proc channel_boxes {} {
+  global channel_limit
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "track_group"} {
+      set box [$inst getBBox]
+      lappend groups [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+  }
+  set groups [lsort -integer -index 0 $groups]
+  set boxes {}
+  foreach lower [lrange $groups 0 end-1] upper [lrange $groups 1 end] {
+    lassign $lower lower_bottom lower_top lower_left lower_right
+    lassign $upper upper_bottom upper_top upper_left upper_right
+    set gap [expr {$upper_bottom - $lower_top}]
+    if {$gap > 0 && $gap <= [ord::microns_to_dbu $channel_limit]} {
+      lappend boxes [list [expr {max($lower_left, $upper_left)}] $lower_top \
+        [expr {min($lower_right, $upper_right)}] $upper_bottom]
+    }
+  }
+  return $boxes
+}
+
+# Global placement does not keep out of placement blockages, so the rows themselves are cut at the
+# channel during placement, and joined again at the stitch. The margin parts of each row stay in place.
+proc channel_rows {box} {
+  lassign $box left bottom right top
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $bottom && [$row_box yMax] <= $top && [$row_box xMax] > $left && [$row_box xMin] < $right} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+proc make_row {name site x y orient count} {
+  if {$count > 0} {
+    odb::dbRow_create [ord::get_db_block] $name $site $x $y $orient HORIZONTAL $count [$site getWidth]
+  }
+}
+
+proc close_channels {} {
+  set boxes [channel_boxes]
+  if {[llength $boxes] == 0} {
+    error "no channel between stacked partitions found"
+  }
+  set cut 0
+  foreach box $boxes {
+    lassign $box left bottom right top
+    foreach row [channel_rows $box] {
+      set site [$row getSite]
+      set width [$site getWidth]
+      lassign [$row getOrigin] x y
+      set end [expr {$x + [$row getSiteCount] * $width}]
+      set name [$row getName]
+      set orient [$row getOrient]
+      odb::dbRow_destroy $row
+      make_row ${name}_west $site $x $y $orient [expr {($left - $x) / $width}]
+      set east [expr {$x + (($right - $x + $width - 1) / $width) * $width}]
+      make_row ${name}_east $site $east $y $orient [expr {($end - $east) / $width}]
+      incr cut
+    }
+  }
+  if {$cut == 0} {
+    error "no rows found in the channels"
+  }
+  puts "channels closed to placement: [llength $boxes], $cut rows cut"
+}
+
+proc open_channels {} {
+  set joined 0
+  foreach box [channel_boxes] {
+    set parts [dict create]
+    foreach row [[ord::get_db_block] getRows] {
+      set row_box [$row getBBox]
+      lassign $box left bottom right top
+      if {[$row_box yMin] >= $bottom && [$row_box yMax] <= $top && [regexp {_(west|east)$} [$row getName]]} {
+        dict lappend parts [$row_box yMin] $row
+      }
+    }
+    dict for {y rows} $parts {
+      set first [lindex $rows 0]
+      set site [$first getSite]
+      set orient [$first getOrient]
+      set name [regsub {_(west|east)$} [$first getName] ""]
+      lassign [$first getOrigin] x origin_y
+      set start inf
+      set end -inf
+      foreach row $rows {
+        set row_box [$row getBBox]
+        set start [expr {min($start, [$row_box xMin])}]
+        set end [expr {max($end, [$row_box xMax])}]
+        odb::dbRow_destroy $row
+      }
+      make_row $name $site $start $origin_y $orient [expr {($end - $start) / [$site getWidth]}]
+      incr joined
+    }
+  }
+  if {$joined == 0} {
+    error "no channel rows found to join"
+  }
+  puts "channel rows joined: $joined"
 }
 
 source [file join [file dirname [info script]] settings.tcl]

@@ -13,17 +13,34 @@ set route_options [list -verbose 1 -droute_end_iter 20]
 detailed_route -output_drc $build_dir/10_route_drc.rpt {*}$route_options
 
 # ANTENNAS
-# Each repair round reroutes from the router's first passes, about 40 minutes here, so this pass
-# checks the antennas and leaves the repair rounds to the next one.
+# Each repair round ends in a detailed route of the changed nets. In runs/r010 the route ended with
+# 355 markers, and each round rerouted from the router's first passes, about 40 minutes, so repair
+# rounds run only on a route without markers.
+proc router_markers {} {
+  global build_dir
+  set file [open $build_dir/10_route_drc.rpt]
+  set markers [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
+  close $file
+  return $markers
+}
+set rounds 0
+if {[router_markers] == 0} {
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $build_dir/10_route_drc.rpt {*}$route_options
+    incr rounds
+  }
+} else {
+  puts "antenna repair skipped: the route has [router_markers] markers"
+}
+puts "antenna repair rounds: $rounds"
 check_antennas -report_file $build_dir/10_antennas.txt
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }
 
 # ROUTER MARKERS
-set file [open $build_dir/10_route_drc.rpt]
-set markers [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
-close $file
+set markers [router_markers]
 # Markers are left for the sign-off DRC to judge, so that a first pass reaches the stream.
 puts "router markers $markers"
 

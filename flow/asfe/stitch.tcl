@@ -4,6 +4,7 @@ load_stage 6_placed.odb {slow fast}
 flow_exceptions
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+open_channels
 
 proc center {inst} {
   set box [$inst getBBox]
