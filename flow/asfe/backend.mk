@@ -61,7 +61,7 @@ $(ASFE_BUILD)/8_cts.odb: $(ASFE_BUILD)/stamps/8_cts
 
 # ROUTING
 $(ASFE_BUILD)/stamps/9_global_route: $(ASFE_BUILD)/8_cts.odb FORCE
-	STAMP_SETTINGS="$(ASFE_TOOLS)" $(STAMP) $@ $< $(ASFE_BACKEND) $(ASFE_FLOW)/global_route.tcl
+	STAMP_SETTINGS="$(ASFE_TOOLS)" $(STAMP) $@ $< $(ASFE_BACKEND) flow/common/macro_pin_buffers.tcl $(ASFE_FLOW)/global_route.tcl
 $(ASFE_BUILD)/9_global_route.odb: $(ASFE_BUILD)/stamps/9_global_route
 	$(ASFE_BACKEND_OPENROAD) -log $(ASFE_BUILD)/logs/9_global_route.log $(ASFE_FLOW)/global_route.tcl
 

@@ -93,6 +93,41 @@ proc align_top_tracks {} {
   puts [format "TopMetal1 tracks from x = %.2f um" [ord::dbu_to_microns $offset]]
 }
 
+# TopMetal1 over each partition between its west or east edge and its outermost stripe is closed. A
+# wire there can only leave through a via down to Metal5, which the partition obstructs: in runs/r010
+# and the scratch route of the channel change, the router dropped nets from the first tracks inside the
+# edge (x = 61.6 and 64.9 um) onto Metal5 inside u_group1 to reach the margin, and left the shorts.
+proc close_partition_edges {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  set closed 0
+  foreach group [$block getInsts] {
+    if {[[$group getMaster] getName] ne "track_group"} {
+      continue
+    }
+    set stripes {}
+    foreach box [[$group getMaster] getObstructions] {
+      if {[$box getTechLayer] eq $layer} {
+        lappend stripes [$box xMin] [$box xMax]
+      }
+    }
+    if {![llength $stripes]} {
+      error "track_group has no TopMetal1 stripes"
+    }
+    set box [$group getBBox]
+    set origin [$box xMin]
+    if {[$group getOrient] ni {R0 MX}} {
+      error "[$group getName] is [$group getOrient]: the edge strips assume R0 or MX"
+    }
+    set first [expr {$origin + [tcl::mathfunc::min {*}$stripes]}]
+    set last [expr {$origin + [tcl::mathfunc::max {*}$stripes]}]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] $first [$box yMax]
+    odb::dbObstruction_create $block $layer $last [$box yMin] [$box xMax] [$box yMax]
+    incr closed 2
+  }
+  puts "TopMetal1 edge strips closed over the partitions: $closed"
+}
+
 # The port budgets count from the mean arrival at the registers, so every stage after the tree reads the
 # SDC with the tree marked as built.
 proc load_routed_stage {odb} {

@@ -70,6 +70,7 @@ global_connect
 # wires. The overflow is reported by region and left to the detailed router, which sees the real shapes.
 file delete -force $build_dir/9_congestion.rpt $build_dir/9_congestion_repair.rpt
 align_top_tracks
+close_partition_edges
 pin_access
 partitions_as PAD
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/9_congestion.rpt -verbose
@@ -136,6 +137,11 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 # A repeater that repair drops on a long net over a partition lies up to half a partition from the
 # nearest row, beyond the default displacement limit.
 global_route -start_incremental
+# SRAM PINS
+# In runs/r012 the gain-schedule SRAM's A_DOUT[12] drove 103.6 fF against its 64 fF limit, from inside
+# the macro where repair cannot reach. Its pins with far loads get a buffer each, as in the partition.
+source [file join [file dirname [info script]] ../common/macro_pin_buffers.tcl]
+puts "SRAM pin buffers: [buffer_far_macro_pins RM_IHPSG13_* sg13g2_buf_4 $sram_halo 100.0 sram_pin_buffer]"
 detailed_placement -max_displacement {1000 150}
 partitions_as PAD
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/9_congestion_repair.rpt

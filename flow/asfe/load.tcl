@@ -77,16 +77,28 @@ proc channel_boxes {} {
 
 # Global placement does not keep out of placement blockages, so the rows themselves are cut at the
 # channel during placement, and joined again at the stitch. The margin parts of each row stay in place.
-proc channel_rows {box} {
+# Every row that overlaps a box is cut into the parts west and east of it. Returns the rows cut.
+proc split_rows {box} {
   lassign $box left bottom right top
-  set rows {}
+  set cut 0
   foreach row [[ord::get_db_block] getRows] {
     set row_box [$row getBBox]
-    if {[$row_box yMin] >= $bottom && [$row_box yMax] <= $top && [$row_box xMax] > $left && [$row_box xMin] < $right} {
-      lappend rows $row
+    if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top || [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+      continue
     }
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] x y
+    set end [expr {$x + [$row getSiteCount] * $width}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    make_row ${name}_west $site $x $y $orient [expr {($left - $x) / $width}]
+    set east [expr {$x + (($right - $x + $width - 1) / $width) * $width}]
+    make_row ${name}_east $site $east $y $orient [expr {($end - $east) / $width}]
+    incr cut
   }
-  return $rows
+  return $cut
 }
 
 proc make_row {name site x y orient count} {
@@ -102,20 +114,7 @@ proc close_channels {} {
   }
   set cut 0
   foreach box $boxes {
-    lassign $box left bottom right top
-    foreach row [channel_rows $box] {
-      set site [$row getSite]
-      set width [$site getWidth]
-      lassign [$row getOrigin] x y
-      set end [expr {$x + [$row getSiteCount] * $width}]
-      set name [$row getName]
-      set orient [$row getOrient]
-      odb::dbRow_destroy $row
-      make_row ${name}_west $site $x $y $orient [expr {($left - $x) / $width}]
-      set east [expr {$x + (($right - $x + $width - 1) / $width) * $width}]
-      make_row ${name}_east $site $east $y $orient [expr {($end - $east) / $width}]
-      incr cut
-    }
+    incr cut [split_rows $box]
   }
   if {$cut == 0} {
     error "no rows found in the channels"

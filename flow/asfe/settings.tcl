@@ -5,6 +5,7 @@ set margin_width 60.0       ;# west and east port register margins
 set channel_limit 40.0      ;# largest gap between stacked partitions
 set band_height 420.0       ;# top logic and gain-schedule SRAM
 set partition_halo 1.92     ;# keep-out around every partition and the SRAM
+set sram_halo 5.0           ;# the SRAM's keep-out: at 1.92 um the cells' NWell broke NW.b1 against it
 
 # POWER GRID
 set strap_width 10.0        ;# TopMetal2, both rails
