@@ -112,7 +112,9 @@ module scan_shift_tb;
   end
 
   // SHIFT
-  // scan_in changes on the falling edge and scan_out is sampled 5 ns before the rising one.
+  // scan_in changes a quarter period after the rising edge, away from both edges, since a chain may hold
+  // a flop on the falling edge; scan_out is sampled 5 ns before the next rising edge. The tracer gives
+  // each chain's shift latency in cycles under this timing.
   logic [CHAINS-1:0] driven [DEPTH];
   logic [CHAINS-1:0] seen [DEPTH];
   int cycles;
@@ -127,10 +129,11 @@ module scan_shift_tb;
       $finish;
     end
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge shift_clock);
+      @(posedge shift_clock);
+      #(PERIOD / 4);
       driven[cycle] = $urandom;
       scan_in = driven[cycle];
-      #(PERIOD / 2 - 5.0);
+      #(3 * PERIOD / 4 - 5.0);
       seen[cycle] = scan_out;
     end
 
@@ -144,7 +147,7 @@ module scan_shift_tb;
         for (int cycle = length[chain]; cycle < length[chain] + COMPARED; cycle++) begin
           if (seen[cycle][chain] !== (driven[cycle - length[chain]][chain] ^ inverted[chain])) mismatches++;
         end
-        $display("scan_shift: chain %0d, %0d scan flops, %0d of %0d bits wrong", chain, length[chain], mismatches, COMPARED);
+        $display("scan_shift: chain %0d, shift latency %0d cycles, %0d of %0d bits wrong", chain, length[chain], mismatches, COMPARED);
         if (mismatches > 0) failed_chains++;
       end
       if (failed_chains == 0) $display("SCAN_SHIFT PASS");

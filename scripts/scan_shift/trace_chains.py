@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
+import math
 import re
 import sys
 
 if len(sys.argv) < 3:
-    sys.exit("usage: trace_chains.py TOP NETLIST... (prints each chain's scan flop count and inversion as plusargs)")
+    sys.exit("usage: trace_chains.py TOP NETLIST... (prints each chain's shift latency and inversion as plusargs)")
 top, netlists = sys.argv[1], sys.argv[2:]
 
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)\w*$")
@@ -11,6 +12,7 @@ INVERTERS = re.compile(r"sg13g2_inv\w*$")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf\w*$")
 LOCKUPS = re.compile(r"sg13g2_dll\w*$")
 CELL_OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
+CLOCK_GATES = re.compile(r"sg13g2_\w*lgcp\w*$")
 
 
 def fail(message):
@@ -97,8 +99,32 @@ if top not in modules:
 
 
 # TRACING
+def clock_edge(module_name, drivers, inputs, net):
+    """(inverted, port) of a clock net: traced back through buffers, inverters and clock gates to a port."""
+    module = modules[module_name]
+    inverted, path = 0, set()
+    while net not in module["ports"]:
+        if net in path or net not in drivers:
+            fail(f"{module_name}: clock net {net} does not trace back to a port")
+        path.add(net)
+        cell, instance, pin, bit = drivers[net]
+        if cell == "assign":
+            net = instance
+        elif BUFFERS.match(cell):
+            net = inputs[(instance, "A", 0)]
+        elif INVERTERS.match(cell):
+            inverted ^= 1
+            net = inputs[(instance, "A", 0)]
+        elif CLOCK_GATES.match(cell) and pin == "GCLK":
+            net = inputs[(instance, "CLK", 0)]
+        else:
+            fail(f"{module_name}: clock net {net} passes through {cell} {instance}")
+    return inverted, net
+
+
 def trace(module_name, memo={}):
-    """{chain: (scan flops, inverted)} of a module, traced back from each scan_out bit to scan_in."""
+    """{chain: (edges, inverted)} of a module, traced back from each scan_out bit to scan_in. edges lists,
+    from scan_out back to scan_in, each scan flop's clock as (inverted, clock port of the module)."""
     if module_name in memo:
         return memo[module_name]
     module = modules[module_name]
@@ -123,7 +149,7 @@ def trace(module_name, memo={}):
     flops_total = sum(1 for cell, _, _ in module["instances"] if SCAN_FLOPS.match(cell))
     result, seen_flops = {}, set()
     for chain in range(chains):
-        net, flops, inverted, path = f"scan_out[{chain}]", 0, 0, set()
+        net, edges, inverted, path = f"scan_out[{chain}]", [], 0, set()
         while net != f"scan_in[{chain}]":
             if net in path:
                 fail(f"{module_name} chain {chain} loops at {net}")
@@ -138,8 +164,10 @@ def trace(module_name, memo={}):
             elif cell in modules:
                 if pin != "scan_out":
                     fail(f"{module_name} chain {chain} leaves {instance} through {pin}")
-                inner_flops, inner_inverted = trace(cell)[bit]
-                flops += inner_flops
+                inner_edges, inner_inverted = trace(cell)[bit]
+                for inner_clock_inverted, port in inner_edges:
+                    outer_inverted, outer_port = clock_edge(module_name, drivers, inputs, inputs[(instance, port, 0)])
+                    edges.append((inner_clock_inverted ^ outer_inverted, outer_port))
                 inverted ^= inner_inverted
                 net = inputs[(instance, "scan_in", bit)]
             elif BUFFERS.match(cell):
@@ -148,7 +176,7 @@ def trace(module_name, memo={}):
                 inverted ^= 1
                 net = inputs[(instance, "A", 0)]
             elif SCAN_FLOPS.match(cell):
-                flops += 1
+                edges.append(clock_edge(module_name, drivers, inputs, inputs[(instance, "CLK", 0)]))
                 seen_flops.add(instance)
                 inverted ^= pin == "Q_N"
                 net = inputs[(instance, "SCD", 0)]
@@ -156,17 +184,31 @@ def trace(module_name, memo={}):
                 net = inputs[(instance, "D", 0)]
             else:
                 fail(f"{module_name} chain {chain} passes through {cell} {instance}")
-        result[chain] = (flops, inverted)
+        result[chain] = (edges, inverted)
     if len(seen_flops) != flops_total:
         fail(f"{module_name}: {flops_total - len(seen_flops)} of {flops_total} scan flops are in no chain")
     memo[module_name] = result
     return result
 
 
+# SHIFT LATENCY
+# The bench drives scan_in a quarter period after each rising edge of the shift clock and samples
+# scan_out 5 ns before the next rising edge. A flop on the rising edge takes a value at the first rising
+# edge after it arrives, one on the falling edge (its clock inverted from the port) at the first falling
+# edge. The latency in cycles is the whole part of the last capture time, in periods.
+def latency(edges):
+    time = 0.25
+    for clock_inverted, port in reversed(edges):
+        time = math.floor(time) + 1 if not clock_inverted else math.floor(time - 0.5) + 1.5
+    return math.floor(time)
+
+
 chains = trace(top)
-for chain, (flops, inverted) in chains.items():
-    print(f"# chain {chain}: {flops} scan flops{', inverted' if inverted else ''}")
 plusargs = [f"+chains={len(chains)}"]
-for chain, (flops, inverted) in chains.items():
-    plusargs += [f"+length{chain}={flops}", f"+inverted{chain}={inverted}"]
+for chain, (edges, inverted) in chains.items():
+    falling = sum(1 for clock_inverted, port in edges if clock_inverted)
+    ports = sorted({port for clock_inverted, port in edges})
+    print(f"# chain {chain}: {len(edges)} scan flops{', inverted' if inverted else ''}"
+          f"{f', {falling} on the falling edge' if falling else ''}, clock {' '.join(ports)}, shift latency {latency(edges)} cycles")
+    plusargs += [f"+length{chain}={latency(edges)}", f"+inverted{chain}={inverted}"]
 print(" ".join(plusargs))
