@@ -90,11 +90,13 @@ define flat_timing
 	mkdir -p $(1)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
-	  FLAT_MODE=$$mode FLAT_SDC_DIR=$(2) FLAT_TOP_NETLIST=$(word 1,$(3)) FLAT_PARTITION_NETLIST=$(word 2,$(3)) \
-	    FLAT_TOP_SPEF=$(word 1,$(4)) FLAT_PARTITION_SPEF=$(word 2,$(4)) \
-	    $(CHECK_STA) scripts/flat_timing.tcl > $(1)/$$mode.log 2>&1 || status=1; \
-	  grep -E '^(flat_timing|mode|'$$mode' |FLAT_TIMING|Error)' $(1)/$$mode.log || true; \
-	  grep -q "^FLAT_TIMING PASS $$mode" $(1)/$$mode.log || { echo "flat timing $$mode: FAIL, see $(1)/$$mode.log"; status=1; }; \
+	  for corner in $(FLAT_CORNERS); do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC_DIR=$(2) FLAT_TOP_NETLIST=$(word 1,$(3)) FLAT_PARTITION_NETLIST=$(word 2,$(3)) \
+	      FLAT_TOP_SPEF=$(word 1,$(4)) FLAT_PARTITION_SPEF=$(word 2,$(4)) FLAT_SPEF_COPIES=$(CHECKS)/spef \
+	      $(CHECK_STA) scripts/flat_timing.tcl > $(1)/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -E '^(flat_timing|parasitics|mode|'$$mode' |FLAT_TIMING|Error)' $(1)/$$mode.$$corner.log || true; \
+	    grep -q "^FLAT_TIMING PASS $$mode $$corner" $(1)/$$mode.$$corner.log || { echo "flat timing $$mode $$corner: FAIL, see $(1)/$$mode.$$corner.log"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 endef
@@ -105,7 +107,7 @@ define clock_skew
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  SKEW_CORNER=$$corner SKEW_SDC=constraints/asfe/func.sdc SKEW_TOP_NETLIST=$(word 1,$(2)) SKEW_PARTITION_NETLIST=$(word 2,$(2)) \
-	    SKEW_TOP_SPEF=$(word 1,$(3)) SKEW_PARTITION_SPEF=$(word 2,$(3)) \
+	    SKEW_TOP_SPEF=$(word 1,$(3)) SKEW_PARTITION_SPEF=$(word 2,$(3)) SKEW_SPEF_COPIES=$(CHECKS)/spef \
 	    $(CHECK_STA) scripts/clock_skew.tcl > $(1)/$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clock_skew|CLOCK_SKEW|Error)' $(1)/$$corner.log || true; \
 	  grep -q "^CLOCK_SKEW PASS $$corner" $(1)/$$corner.log || { echo "clock skew $$corner: FAIL, see $(1)/$$corner.log"; status=1; }; \
@@ -127,7 +129,7 @@ check-bad-flat-timing: $(FLAT_INPUTS)
 	cp constraints/asfe/*.sdc $(CHECKS)/bad/sdc/
 	sed -i 's/-name clk_smp -period 7.14/-name clk_smp -period 3.0/' $(CHECKS)/bad/sdc/func.sdc
 	grep -q 'clk_smp -period 3.0' $(CHECKS)/bad/sdc/func.sdc
-	$(call expect_failure,flat_timing,FLAT_TIMING FAIL func: setup,\
+	$(call expect_failure,flat_timing,FLAT_TIMING FAIL func slow_1p08V_125C: setup,\
 	  $(MAKE) --no-print-directory check-flat-timing-bad-sdc FLAT_MODES=func)
 
 .PHONY: check-flat-timing-bad-sdc

@@ -20,25 +20,18 @@ foreach group $groups {
 }
 
 # PARASITICS
-# The SPEF names its own hierarchy divider, which must be set while it is read and restored after.
-proc read_parasitics {file args} {
-  if {![file exists $file]} {
-    error "missing $file"
-  }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  read_spef {*}$args $file
-  sta::set_path_divider /
-}
-
+source [file join [file dirname [info script]] flat_parasitics.tcl]
 set top_spef $::env(SKEW_TOP_SPEF)
 set partition_spef $::env(SKEW_PARTITION_SPEF)
 if {$top_spef eq "" || $partition_spef eq ""} {
   puts "clock_skew: placed data, no parasitics and no clock tree"
 } else {
-  read_parasitics $top_spef/$corner.spef
+  set copies $::env(SKEW_SPEF_COPIES)
+  read_parasitics $top_spef/$corner.spef $copies/asfe_$corner.spef
   foreach group $groups {
-    read_parasitics $partition_spef/$corner.spef -path $group
+    read_parasitics $partition_spef/$corner.spef $copies/track_group_$corner.spef -path $group
   }
+  require_annotation
 }
 
 # CONSTRAINTS

@@ -110,7 +110,7 @@ skew-asfe: $(ASFE_BUILD)/final.odb
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	  SKEW_CORNER=$$corner SKEW_SDC=constraints/asfe/func.sdc SKEW_TOP_NETLIST=$(ASFE_BUILD)/final/asfe.v \
 	    SKEW_PARTITION_NETLIST=$(ASFE_SKEW_PARTITION)/layout/final.v SKEW_TOP_SPEF=$(ASFE_BUILD)/final \
-	    SKEW_PARTITION_SPEF=$(ASFE_SKEW_PARTITION)/parasitics \
+	    SKEW_PARTITION_SPEF=$(ASFE_SKEW_PARTITION)/parasitics SKEW_SPEF_COPIES=$(ASFE_BUILD)/skew/spef \
 	    sta -no_init -no_splash -threads 2 -exit scripts/clock_skew.tcl > $(ASFE_BUILD)/skew/$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clock_skew|CLOCK_SKEW|Error)' $(ASFE_BUILD)/skew/$$corner.log || true; \
 	  grep -q "^CLOCK_SKEW PASS $$corner" $(ASFE_BUILD)/skew/$$corner.log || status=1; \

@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Copy a SPEF for a timer that reads the netlist from Verilog.
+
+OpenROAD writes the flattened names of a layout database with '/' inside them and declares '|' as the
+hierarchy divider. Read from Verilog, those names are escaped identifiers, which the timer stores with
+each '/' escaped. The copy declares '/' as the divider and escapes every '/' in the names, so that the
+names match; a SPEF that already uses '/' is copied unchanged."""
+import re
+import sys
+
+if len(sys.argv) != 3:
+    sys.exit("usage: spef_escape.py IN.spef OUT.spef")
+source, target = sys.argv[1:]
+
+with open(source) as file:
+    text = file.read()
+match = re.search(r"^\*DIVIDER (\S)\s*$", text, re.M)
+if not match:
+    sys.exit(f"spef_escape: {source} declares no *DIVIDER")
+names = text.find("\n*NAME_MAP")
+if names < 0:
+    names = text.find("\n*PORTS")
+if names < 0:
+    names = text.find("\n*D_NET")
+if names < 0:
+    sys.exit(f"spef_escape: {source} has no name map, ports or nets")
+if match.group(1) != "/":
+    head = text[:names].replace(match.group(0), "*DIVIDER /", 1)
+    body = re.sub(r"(?<!\\)/", r"\\/", text[names:])
+    text = head + body
+with open(target, "w") as file:
+    file.write(text)
+print(f"spef_escape: {source} (divider {match.group(1)}) -> {target}")
