@@ -5,6 +5,7 @@ OpenROAD writes the flattened names of a layout database with '/' inside them an
 hierarchy divider. Read from Verilog, those names are escaped identifiers, which the timer stores with
 each '/' escaped. The copy declares '/' as the divider and escapes every '/' in the names, so that the
 names match; a SPEF that already uses '/' is copied unchanged."""
+import os
 import re
 import sys
 
@@ -28,6 +29,10 @@ if match.group(1) != "/":
     head = text[:names].replace(match.group(0), "*DIVIDER /", 1)
     body = re.sub(r"(?<!\\)/", r"\\/", text[names:])
     text = head + body
-with open(target, "w") as file:
+# Written under a name of its own and renamed, so that checks running side by side never read a
+# copy that another one is still writing.
+partial = f"{target}.{os.getpid()}"
+with open(partial, "w") as file:
     file.write(text)
+os.replace(partial, target)
 print(f"spef_escape: {source} (divider {match.group(1)}) -> {target}")

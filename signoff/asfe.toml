@@ -6,6 +6,7 @@ design = "design.json"
 [vars]
 partition_views = "build/track_group/final"
 partition_build = "build/track_group"
+partition_signoff = "build/signoff/track_group"
 top_build = "build/asfe"
 
 [files]
@@ -78,6 +79,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "track_group"
 lef = "$partition_views/track_group.lef"
 gds = "$partition_build/final.gds"
+# The partition's own sign-off run on the same stream, which shows its DRC and LVS clean.
+report = "$partition_signoff/report.json"
 lib = { slow = "$partition_views/track_group_slow.lib", typical = "$partition_views/track_group_typ.lib", fast = "$partition_views/track_group_fast.lib" }
 
 # CROSSINGS
