@@ -156,3 +156,43 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - 355 router markers
      - 306 partition diodes, 176 partition output buffers
      - r010_top_back_end_2.rst
+   * - partition sign-off 4, sign-off parasitics and timing ECO, commit 1a9a4d6
+     - track_group
+     - sign-off
+     - -0.239
+     - -5.633
+     - +0.036
+     - 0
+     - 0 (sign-off DRC and router)
+     - 54.4%, 471,465 um2 of cells, 38,666 placed
+     - r011_partition_signoff_rc.rst
+   * - top sign-off 1, on the layout of r010
+     - asfe
+     - sign-off
+     - -3.457
+     - -83.92
+     - -0.152
+     - n/a
+     - 363 router markers, 47 DRC
+     - 221,351 um2 of cells
+     - r012_top_first_signoff.rst
+   * - top back end 4, scratch (build/asfe_v3), commit 886c10d
+     - asfe
+     - finished
+     - -1.355
+     - -4.847
+     - 
+     - 76 at partitions, 143 elsewhere
+     - 86 router markers
+     - channels closed to placement
+     - r013_top_back_end_3.rst
+   * - top back end 5, commit 214b7d5
+     - asfe
+     - finished
+     - -1.278
+     - -4.028
+     - -0.019
+     - 66 at partitions, 11 elsewhere
+     - 103 router markers
+     - 231,610 um2 of cells, 73 SRAM pin buffers
+     - r013_top_back_end_3.rst
