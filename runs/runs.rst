@@ -196,3 +196,13 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - 103 router markers
      - 231,610 um2 of cells, 73 SRAM pin buffers
      - r013_top_back_end_3.rst
+   * - top sign-off 2, on back end 5, commit e8c02a9
+     - asfe
+     - sign-off
+     - -1.278
+     - -4.03
+     - -0.019
+     - n/a
+     - DRC clean; 107 router rule markers, 27 shorts
+     - 231,610 um2 of cells
+     - r014_top_second_signoff.rst
