@@ -43,6 +43,7 @@ Open:
 - The flat skew is 0.913 ns at the slow corner against 0.7 ns: u_group3's registers are clocked early and u_group0's late. The clock rebalance at the top's global route only removes delay from late partitions.
 - Next for the top (runs/r013_top_back_end_3.rst): spread the partition's band-facing pins over its width on free TopMetal1 tracks, so that the nets of u_group0 and u_group3 drop straight over their neighbours; rebalance the partition clocks both ways.
 - The cell estimates are not met: the partition synthesizes to 35,942 cells against the first estimate of 18,000 (runs/r001_first_synthesis.rst).
+- Surviving mutants, each waiting for a better test (both draws still pass their bars): in the partition's draw of runs/r011, bist_compare.sv:27 (u_bist.clear stuck at 0), track_group.sv:64 (cfg_wdata never reset) and search_lane.sv:91 (clear stuck at 0 in pattern_phase); in the top's draw of runs/r014, mbist_controller.sv:118 (start_edge stuck at 1 in bist_clear) and search_lane.sv:91 in u_group3.
 - The partition's global-route script still carries its own copy of the capture-buffer pin buffering that flow/common/macro_pin_buffers.tcl now holds for the top; it moves over with the next partition rebuild.
 
 ## Tools
