@@ -175,3 +175,31 @@ $(addprefix check-bad-scan-shift-,$(CHECK_LEVELS)): check-bad-scan-shift-%: stit
 	! cmp -s $(firstword $(SCAN_NETLIST_$*)) $(CHECKS)/bad/scan_$*.v
 	$(call expect_failure,scan_shift_$*,did not deliver its pattern,\
 	  scripts/scan_shift/run.sh $* $(CHECKS)/bad/scan_shift_$* $(CHECKS)/bad/scan_$*.v $(wordlist 2,9,$(SCAN_NETLIST_$*)))
+
+# BENCH FIGURES
+.PHONY: check-bench-figures check-bad-bench-figures
+check-bench-figures:
+	python3 scripts/bench_figures.py $(SIGNOFF_RUN)/asfe/bench
+
+# The bad copy of the latency log shows the isolated sample two cycles late.
+check-bad-bench-figures:
+	mkdir -p $(CHECKS)/bad/bench
+	cp $(SIGNOFF_RUN)/asfe/bench/run.test=*.log $(CHECKS)/bad/bench/
+	sed -i 's/isolated sample seen 10 cycles/isolated sample seen 12 cycles/' '$(CHECKS)/bad/bench/run.test=latency.log'
+	$(call expect_failure,bench_figures,latency of 12 cycles is over 11,python3 scripts/bench_figures.py $(CHECKS)/bad/bench)
+
+# RTL REWRITES FOR TIMING
+# The loop filter's decoded gain select and the registered slicer error magnitude against the frozen RTL.
+REWRITE_REFERENCE := 38d0692
+.PHONY: check-rewrite-equivalence check-bad-rewrite-equivalence
+check-rewrite-equivalence:
+	scripts/rewrite_equivalence/run.sh $(REWRITE_REFERENCE) $(CHECKS)/rewrite_equivalence
+
+# The bad wrapper feeds the magnitude stage the slicer level of the current cycle instead of the next.
+check-bad-rewrite-equivalence:
+	mkdir -p $(CHECKS)/bad
+	sed 's/.slicer_level_next(level_load ? level_in : level)/.slicer_level_next(level)/' \
+	  scripts/rewrite_equivalence/detector_pair.sv > $(CHECKS)/bad/detector_pair.sv
+	! cmp -s scripts/rewrite_equivalence/detector_pair.sv $(CHECKS)/bad/detector_pair.sv
+	$(call expect_failure,rewrite_equivalence,FAIL: detector_pair is not proven,\
+	  scripts/rewrite_equivalence/run.sh $(REWRITE_REFERENCE) $(CHECKS)/bad/rewrite_equivalence $(CHECKS)/bad/detector_pair.sv)
