@@ -64,7 +64,7 @@ $(TG)/3_scan.odb: $(TG)/stamps/3_scan
 	$(TG_OPENROAD) -log $(TG)/logs/3_scan.log $(TG_FLOW)/scan.tcl
 
 $(TG)/stamps/4_pdn: $(TG)/3_scan.odb FORCE
-	STAMP_SETTINGS="$(TG_TOOLS)" $(STAMP) $@ $< $(TG_COMMON) $(TG_FLOW)/pdn.tcl
+	STAMP_SETTINGS="$(TG_TOOLS)" $(STAMP) $@ $< $(TG_COMMON) $(TG_FLOW)/pdn.tcl $(TG_FLOW)/band_pins.tcl
 $(TG)/4_pdn.odb: $(TG)/stamps/4_pdn
 	$(TG_OPENROAD) -log $(TG)/logs/4_pdn.log $(TG_FLOW)/pdn.tcl
 
@@ -110,6 +110,12 @@ ci-flow: place-track_group $(TG)/track_group.lef check-floorplan-track_group
 
 ci:
 	scripts/ci.sh
+
+# RELEASE
+# Both levels from this checkout to GDS, sign-off at each level and every own check; a few hours.
+.PHONY: signoff
+signoff:
+	scripts/release.sh
 
 clean-track_group:
 	rm -rf $(TG)/orfs $(TG)/stamps $(TG)/logs $(TG)/ci $(TG)/bad $(TG)/*.odb $(TG)/*.def $(TG)/*.v \

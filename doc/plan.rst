@@ -312,8 +312,35 @@ The partition is sized from its synthesized netlist. Once the synthesis buffers 
 At 53% the core needs 1,048,168 um2. With a 2:1 aspect ratio, the height rounded up to whole rows of 3.78 um and the width to ten sites of 0.48 um, the core is 1444.80 x 725.76 um (192 rows). The die adds ten sites on the west and east and one row on the north and south, so the partition is 1454.40 x 733.32 um. This is 15% more than the first estimate of 1350 x 675 um because the synthesized cells are larger than estimated. The outline is frozen at this size because the top is built around it.
 
 - The capture buffers sit side by side in R0, flush with the north edge of the core, so their pins face south into the core. Each has a 20 um keep-out halo and the pair is centred.
-- adc_data is on the west edge and det_data, det_valid and det_lock on the east edge, lane 0 at the north end and each lane's det_data followed by its valid and lock. Every other port is on the south edge (the band side) on Metal4, clk_smp in the middle, ctl_* and sts_* in the west half and the rest in the east half.
+- adc_data is on the west edge and det_data, det_valid and det_lock on the east edge, lane 0 at the north end and each lane's det_data followed by its valid and lock. Every other port is on the south edge (the band side) on Metal4, each under a free TopMetal1 track (see Band pin plan below), clk_smp on the free track nearest the middle, then ctl_* and sts_* from the west and the rest after them.
 - Signals route on Metal2 to Metal5. Tracks are laid on the site and row pitch (0.48 and 0.42 um) because the platform's tracks miss the cells' pin grid.
+
+Band pin plan
+~~~~~~~~~~~~~
+
+The nets of u_group0 reach the band over u_group1, and those of u_group3 over u_group2. Each partition has 150 pins on its band edge (149 signals and clk_smp), so 150 nets cross each of u_group1 and u_group2. Over a partition the top may route only on TopMetal1, which runs north to south there, and only between the partition's supply stripes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - TopMetal1 track pitch
+     - 3.28 um (1.64 um wire and space)
+   * - stripe pitch (VDD and VSS together)
+     - 19.68 um
+   * - free tracks in each gap between stripes
+     - 3
+   * - gaps between the outermost stripes
+     - 72
+   * - free tracks over a partition
+     - 216
+   * - nets crossing u_group1 or u_group2
+     - 150
+   * - spare tracks
+     - 66 (31%)
+
+A track is free when its wire clears every stripe by one spacing. The strips between the partition's edges and its outermost stripes are closed at the top, so tracks there are not counted. In the first top routes (runs/r013_top_back_end_3.rst) the band-edge pins were grouped by bus, 6.24 um apart, so the TopMetal1 columns over the bus ends filled and about 150 nets had to spread sideways in the 37.8 um channel, which has no room for them. Every band-edge pin therefore sits under its own free track, placed by flow/track_group/band_pins.tcl from the stripes and tracks of the built grid, and spread evenly over the 216 tracks in bus order. The pins of u_group0 and u_group1 share x positions, so a net of u_group0 runs straight down over u_group1 and leaves TopMetal1 in the band beside the matching pin of u_group1. The floorplan check fails any band-edge pin that is not under a free track.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -370,7 +397,7 @@ clk_smp enters on the west edge at the band's height. Inside a partition it ente
 
 The top builds its own clk_smp tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the flat design lies within 0.7 ns at each corner. The partitions' Liberty views carry that delay in their arcs. The tree is balanced with delay buffers in front of each partition clock pin, and once the nets are globally routed a partition that comes out late loses some of them, because the clock nets to u_group0 and u_group3 can be pushed off TopMetal1 into a margin. clk_fab and tck have their own small trees at the top.
 
-Each partition has eight scan chains of 261 or 262 flops, stitched by location. The top threads them through u_group0 to u_group3 in the RTL, so top chains 0 to 7 cross all four partitions, and it adds chain 8 (its clk_smp registers), chain 9 (clk_fab) and chain 10 (tck), so no chain mixes clocks. No chain ends on a synchronizer's first stage, and no lock-up latch is needed inside a partition because every flop there is on the same clock edge. The TAP's falling-edge tdo register heads chain 10, so each rising edge takes what it loaded half a cycle earlier and the chain needs no lock-up latch either.
+Each partition has eight scan chains of 261 or 262 flops, stitched by location. The top threads them through u_group0 to u_group3 in the RTL, so top chains 0 to 7 cross all four partitions, and it adds chain 8 (its clk_smp registers), chain 9 (clk_fab) and chain 10 (tck), so no chain mixes clocks. No chain ends on a synchronizer's first stage, and no lock-up latch is needed inside a partition because every flop there is on the same clock edge. The TAP's falling-edge tdo register sits second in chain 10, after one rising-edge flop. It takes that flop's bit half a cycle after it was launched and passes it on half a cycle later, so the chain has one shift cycle fewer than flops and needs no lock-up latch. At the head of the chain it took scan_in at the falling edge, which the scan port's budget of half a period leaves no time for.
 
 Test signals
 ------------

@@ -325,6 +325,58 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# BAND PINS ON FREE TOPMETAL1 TRACKS
+# A free track clears every supply stripe by half a wire and one spacing and lies between the outermost.
+set tech_layer [$tech findLayer TopMetal1]
+set clearance [expr {[$tech_layer getWidth] / 2 + [$tech_layer getSpacing]}]
+set stripes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tech_layer && [$box getDY] > [$box getDX]} {
+        lappend stripes [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set stripes [lsort -integer -index 0 -unique $stripes]
+set track_grid [$block findTrackGrid $tech_layer]
+if {[llength $stripes] < 2 || $track_grid eq "NULL"} {
+  fail "no TopMetal1 stripes or tracks to check the band pins against"
+} else {
+  set half_site [ord::microns_to_dbu 0.24]
+  set used {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [matches "$west_pins $east_pins" $name]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set track {}
+    foreach grid_x [$track_grid getGridX] {
+      if {abs($grid_x - $x) <= $half_site} {
+        set track $grid_x
+      }
+    }
+    set free [expr {$track ne {} && $track - $clearance >= [lindex $stripes 0 1] \
+      && $track + $clearance <= [lindex $stripes end 0]}]
+    foreach stripe $stripes {
+      if {$free && $track + $clearance > [lindex $stripe 0] && $track - $clearance < [lindex $stripe 1]} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      fail [format "%s at x = %.2f um is not under a free TopMetal1 track" $name [ord::dbu_to_microns $x]]
+    } elseif {[dict exists $used $track]} {
+      fail "$name shares its TopMetal1 track with [dict get $used $track]"
+    } else {
+      dict set used $track $name
+    }
+  }
+  puts "band pins on free TopMetal1 tracks: [dict size $used]"
+}
+
 # ROUTING LAYERS
 set top_level [[$tech findLayer Metal5] getRoutingLevel]
 foreach layer [list $min_routing_layer $max_routing_layer] {

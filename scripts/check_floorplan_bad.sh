@@ -21,6 +21,16 @@ TCL
 SOURCE_DB=$build/6_placed.odb BAD_DB=$bad/moved_macro.odb \
   openroad -exit -no_init "$bad/move_macro.tcl" >"$bad/move_macro.log" 2>&1 || { echo "could not build the moved-macro database"; exit 1; }
 
+# BAND PIN OFF ITS TRACK
+cat >"$bad/move_pin.tcl" <<'TCL'
+read_db $::env(SOURCE_DB)
+# onto the first supply stripe, 13.94 to 22.14 um
+place_pin -pin_name ctl_cfg_we -layer Metal4 -location {18.24 0.4} -pin_size {0.2 0.8} -force_to_die_boundary
+write_db $::env(BAD_DB)
+TCL
+SOURCE_DB=$build/6_placed.odb BAD_DB=$bad/moved_pin.odb \
+  openroad -exit -no_init "$bad/move_pin.tcl" >"$bad/move_pin.log" 2>&1 || { echo "could not build the moved-pin database"; exit 1; }
+
 # WHOLE-LAYER TOPMETAL1 OBSTRUCTION
 size=$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' "$build/track_group.lef")
 set -- $size
@@ -47,6 +57,8 @@ expect_failure() {
 
 expect_failure moved_macro "not inside the core and flush with its north edge" \
   CHECK_DB="$bad/moved_macro.odb" CHECK_LEF="$build/track_group.lef"
+expect_failure moved_pin "ctl_cfg_we at x = .* is not under a free TopMetal1 track" \
+  CHECK_DB="$bad/moved_pin.odb" CHECK_LEF="$build/track_group.lef"
 expect_failure whole_topmetal1 "obstructs TopMetal1 as a whole" \
   CHECK_DB="$build/6_placed.odb" CHECK_LEF="$bad/whole_topmetal1.lef"
 exit $status

@@ -107,7 +107,6 @@ proc spread_pins {names layer edge from to} {
     switch $edge {
       west {set location [list 0.4 [snap $position 0.42]]; set size {0.8 0.2}}
       east {set location [list [expr {$die_width - 0.4}] [snap $position 0.42]]; set size {0.8 0.2}}
-      south {set location [list [snap $position 0.48] 0.4]; set size {0.2 0.8}}
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
     set position [expr {$position + $step}]
@@ -116,32 +115,18 @@ proc spread_pins {names layer edge from to} {
 
 set west {}
 set east {}
-set band_west {}
-set band_east {}
 foreach port [lmap bterm [$block getBTerms] {$bterm getName}] {
   if {[matches $west_pins $port]} {
     lappend west $port
   } elseif {[matches $east_pins $port]} {
     lappend east $port
-  } elseif {$port eq "clk_smp"} {
-    continue
-  } elseif {[matches {ctl_* sts_*} $port]} {
-    lappend band_west $port
-  } else {
-    lappend band_east $port
   }
 }
 
 # Pins are spread from south to north, so lane 0 lands at the north end like track 0 of the block.
+# The band edge is placed with the supply grid, on the TopMetal1 tracks that it leaves free.
 spread_pins [lsort -decreasing -command by_bit $west] $horizontal_pin_layer west $core_margin_y [expr {$die_height - $core_margin_y}]
 spread_pins [lsort -decreasing -command by_lane $east] $horizontal_pin_layer east $core_margin_y [expr {$die_height - $core_margin_y}]
-
-# Configuration and status take the west half of the band edge, the clock its middle and the rest the east half.
-set middle [expr {$die_width / 2}]
-place_pin -pin_name clk_smp -layer $vertical_pin_layer -location [list [snap $middle 0.48] 0.4] \
-  -pin_size {0.2 0.8} -force_to_die_boundary -placed_status
-spread_pins [lsort -command by_bit $band_west] $vertical_pin_layer south $core_margin_x [expr {$middle - 5}]
-spread_pins [lsort -command by_bit $band_east] $vertical_pin_layer south [expr {$middle + 5}] [expr {$die_width - $core_margin_x}]
 
 # MACRO CHECKS
 check_macros $sram_master $macro_orientation

@@ -22,54 +22,9 @@ global_route -start_incremental
 # CAPTURE BUFFER PINS
 # Even with that margin, two long data nets into a capture buffer came out 2% over its slew limit at
 # sign-off, and one long read-data net loaded its output pin 4% over the 64 fF limit. Every
-# capture-buffer pin whose far end stands more than 100 um away therefore gets a buffer of its own
-# just outside the keep-out halo, below the pin. The buffers are made in the database directly,
-# because insert_buffer legalizes the whole block after each one.
-set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set pin_buffers 0
-foreach macro [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
-    continue
-  }
-  set halo_edge [expr {[[$macro getBBox] yMin] - [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]}]
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set input [$iterm isInputSignal]
-    if {!$input && ![$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set distance 0
-    foreach other [$net getITerms] {
-      if {$other ne $iterm} {
-        lassign [$other getAvgXY] found x y
-        set distance [expr {max($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
-      }
-    }
-    if {$distance <= [ord::microns_to_dbu 100.0]} {
-      continue
-    }
-    set name capture_pin_buffer_[incr pin_buffers]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set pin_net [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    $iterm connect $pin_net
-    if {$input} {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $pin_net
-    } else {
-      [$buffer findITerm A] connect $pin_net
-      [$buffer findITerm X] connect $net
-    }
-    $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] $halo_edge
-    $buffer setPlacementStatus PLACED
-  }
-}
-puts "capture pin buffers: $pin_buffers"
+# capture-buffer pin whose far end stands more than 100 um away therefore gets a buffer of its own.
+source [file join [file dirname [info script]] ../common/macro_pin_buffers.tcl]
+puts "capture pin buffers: [buffer_far_macro_pins RM_IHPSG13_* sg13g2_buf_4 $macro_halo 100.0 capture_pin_buffer]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/9_congestion_repair.rpt
 

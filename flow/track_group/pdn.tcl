@@ -35,5 +35,6 @@ add_pdn_connect -grid capture_buffers -layers {Metal5 TopMetal1}
 
 pdngen
 check_supplies
+source [file join [file dirname [info script]] band_pins.tcl]
 
 write_db $build_dir/4_pdn.odb
