@@ -41,7 +41,7 @@ $(TG)/8_cts.odb: $(TG)/stamps/8_cts
 $(TG)/stamps/9_global_route: $(TG)/8_cts.odb FORCE
 	STAMP_SETTINGS="$(TG_TOOLS)" $(STAMP) $@ $< $(TG_SDC_FILES) $(TG_BACKEND) $(TG_SIGNOFF_RC) $(TG_FLOW)/global_route.tcl flow/common/macro_pin_buffers.tcl
 $(TG)/9_global_route.odb: $(TG)/stamps/9_global_route
-	$(TG_OPENROAD) -log $(TG)/logs/9_global_route.log $(TG_FLOW)/global_route.tcl flow/common/macro_pin_buffers.tcl
+	$(TG_OPENROAD) -log $(TG)/logs/9_global_route.log $(TG_FLOW)/global_route.tcl
 
 $(TG)/stamps/10_route: $(TG)/9_global_route.odb FORCE
 	STAMP_SETTINGS="$(TG_TOOLS)" $(STAMP) $@ $< $(TG_SDC_FILES) $(TG_BACKEND) $(TG_FLOW)/route.tcl
