@@ -122,6 +122,7 @@ clean-track_group:
 	  $(TG)/*.lef $(TG)/*.lib $(TG)/*.png $(TG)/*.txt $(TG)/*.log
 
 -include flow/asfe/asfe.mk
+-include scripts/bist_final.mk
 -include scripts/checks.mk
 -include flow/track_group/backend.mk
 -include flow/asfe/backend.mk

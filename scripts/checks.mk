@@ -1,6 +1,6 @@
 # OWN CHECKS
-CHECKS := build/checks
-SIGNOFF_RUN := build/signoff_run
+CHECKS ?= build/checks
+SIGNOFF_RUN ?= build/signoff
 CHECK_LEVELS := track_group asfe
 
 .PHONY: $(addprefix check-reset-xcheck-,$(CHECK_LEVELS)) $(addprefix check-bad-reset-xcheck-,$(CHECK_LEVELS)) \
