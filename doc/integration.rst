@@ -1,0 +1,657 @@
+Integration notes
+=================
+
+asfe is the 16-track asynchronous sampling front end of the tape channel chip, built as one hardened block in IHP SG13G2. It runs from three asynchronous clocks (the 140 MHz sample clock clk_smp, the AHB-Lite clock clk_fab and the test clock tck) and one supply pair, VDD and VSS. Inside the block, four copies of the hardened partition track_group (u_group0 to u_group3, four tracks each) are stacked around a band that holds the top logic and the gain-schedule SRAM. The chip holds two of these blocks.
+
+The block is not signed off. Its latest whole sign-off run ended SIGNOFF OPEN, with routing shorts, an LVS short, antenna violations and timing misses (runs/r014_top_second_signoff.rst), and the partition inside it still misses setup (runs/r011_partition_signoff_rc.rst). The open items are listed in the last section. Every figure in these notes names the run it comes from. Pin positions, the grid and the clock figures are read from the finished top database of runs/r013_top_back_end_3.rst (build v4), which is the layout signed off in runs/r014. Several of them will change with the next build.
+
+Outline
+-------
+
+The die is 1574.40 x 3436.02 um (5.41 mm2). The core runs from y = 3.78 to 3432.24 um in 907 rows of 3.78 um on a 0.48 um site, so one spare row lies along the north and south edges (runs/r013, floorplan log of build v4). The floorplan script derives the die from the partition abstract, whose outline of 1454.40 x 733.32 um is frozen, with 60 um margins on the west and east, channels of at most 40 um and a band of 420 um rounded to whole rows. Coordinates in these notes are in um from the die's south-west corner, with the block in R0.
+
+.. list-table:: Floorplan, north to south (runs/r013, build v4)
+   :header-rows: 1
+
+   * - region
+     - orientation
+     - x (um)
+     - y (um)
+     - contents
+   * - u_group0
+     - R0
+     - 60.00 to 1514.40
+     - 2698.92 to 3432.24
+     - tracks 0 to 3
+   * - channel
+     -
+     - 60.00 to 1514.40
+     - 2661.12 to 2698.92
+     - 37.80 um
+   * - u_group1
+     - R0
+     - 60.00 to 1514.40
+     - 1927.80 to 2661.12
+     - tracks 4 to 7
+   * - band
+     -
+     - 0 to 1574.40
+     - 1508.22 to 1927.80
+     - 419.58 um, top logic
+   * - gain-schedule SRAM
+     - R0
+     - 578.88 to 995.52
+     - 1666.98 to 1785.76
+     - RM_IHPSG13_1P_256x32_c2_bm_bist, in the band, pins facing south
+   * - u_group2
+     - MX
+     - 60.00 to 1514.40
+     - 774.90 to 1508.22
+     - tracks 8 to 11
+   * - channel
+     -
+     - 60.00 to 1514.40
+     - 737.10 to 774.90
+     - 37.80 um
+   * - u_group3
+     - MX
+     - 60.00 to 1514.40
+     - 3.78 to 737.10
+     - tracks 12 to 15
+
+The west and east margins (x = 0 to 60 um and 1514.40 to 1574.40 um) hold the port registers of the track buses. u_group2 and u_group3 are mirrored so that every partition's band-facing edge points at the band.
+
+The finished build holds the stream, a DEF, the routed netlist and its parasitics at the slow, typical and fast corners. No abstract (LEF) or timing model (Liberty) of asfe itself has been written yet.
+
+Pins
+----
+
+The pin tables are read from the finished top database of runs/r013_top_back_end_3.rst (build v4), the layout signed off in runs/r014_top_second_signoff.rst. They will be read again from the next build.
+
+The block has 464 signal pins: 130 on the west edge, 192 on the east, 113 on the north and 29 on the south. Every pin lies on the die edge and reaches 1.0 um into the die. West and east pins are Metal3 rectangles 0.2 um high. North and south pins are 0.2 um wide and alternate between Metal2 and Metal4 along each group, so pins on the same layer are two positions apart. The listed positions are pin centres.
+
+West edge (x = 0), all Metal3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - y (um)
+     - pitch (um)
+     - order
+   * - adc_data[31:0] (u_group0)
+     - 3417.12 to 2714.04
+     - 22.68
+     - bit 0 northmost
+   * - adc_data[63:32] (u_group1)
+     - 2646.00 to 1942.92
+     - 22.68
+     - bit 32 northmost
+   * - rst_smp_n
+     - 1726.62
+     -
+     -
+   * - clk_smp
+     - 1718.22
+     -
+     - middle of the band
+   * - adc_data[95:64] (u_group2)
+     - 790.02 to 1493.10
+     - 22.68
+     - bit 64 southmost
+   * - adc_data[127:96] (u_group3)
+     - 18.90 to 721.98
+     - 22.68
+     - bit 96 southmost
+
+East edge (x = 1574.40), all Metal3 on a 15.12 um pitch. Each track takes twelve consecutive positions: its ten det_data bits from bit 10t upwards, then det_lock[t], then det_valid[t].
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - y (um)
+     - order
+   * - det_data[39:0], det_lock[3:0], det_valid[3:0] (tracks 0 to 3)
+     - 3420.90 to 2710.26
+     - from the north, track 0 first
+   * - det_data[79:40], det_lock[7:4], det_valid[7:4] (tracks 4 to 7)
+     - 2649.78 to 1939.14
+     - from the north, track 4 first
+   * - det_data[119:80], det_lock[11:8], det_valid[11:8] (tracks 8 to 11)
+     - 786.24 to 1496.88
+     - from the south, track 8 first
+   * - det_data[159:120], det_lock[15:12], det_valid[15:12] (tracks 12 to 15)
+     - 15.12 to 725.76
+     - from the south, track 12 first
+
+The track ports sit level with the partition pins that their port registers feed, so each lane's bus crosses the margin straight.
+
+North edge (y = 3436.02), in the two margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - x (um)
+     - pitch (um)
+     - layer
+   * - clk_fab
+     - 2.40
+     -
+     - Metal2
+   * - ahb_hresetn
+     - 2.88
+     -
+     - Metal4
+   * - ahb_haddr[11:0]
+     - 3.36 to 8.64
+     - 0.48
+     - Metal2 on even bits, Metal4 on odd
+   * - ahb_hburst[2:0], ahb_hmastlock, ahb_hprot[3:0], ahb_hready, ahb_hsel, ahb_hsize[2:0], ahb_htrans[1:0]
+     - 9.12 to 15.84
+     - 0.48
+     - alternating, ahb_hburst[0] on Metal2
+   * - ahb_hwdata[31:0]
+     - 16.32 to 31.20
+     - 0.48
+     - Metal4 on even bits, Metal2 on odd
+   * - ahb_hwrite
+     - 31.68
+     -
+     - Metal4
+   * - ahb_hrdata[31:0]
+     - 1516.80 to 1546.56
+     - 0.96
+     - Metal2 on even bits, Metal4 on odd
+   * - ahb_hreadyout, ahb_hresp
+     - 1547.52, 1548.48
+     - 0.96
+     - Metal2, Metal4
+   * - vel_valid
+     - 1549.44
+     -
+     - Metal2
+   * - vel_word[15:0]
+     - 1550.40 to 1564.80
+     - 0.96
+     - Metal4 on even bits, Metal2 on odd
+
+South edge (y = 0), in the two margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - x (um)
+     - pitch (um)
+     - layer
+   * - tck, trst_n, tms, tdi, test_mode, scan_en
+     - 2.40 to 16.80
+     - 2.88
+     - alternating, tck on Metal2
+   * - scan_in[10:0]
+     - 19.68 to 48.48
+     - 2.88
+     - Metal2 on even bits, Metal4 on odd
+   * - tdo
+     - 1516.80
+     -
+     - Metal2
+   * - scan_out[10:0]
+     - 1521.12 to 1564.32
+     - 4.32
+     - Metal4 on even bits, Metal2 on odd
+
+Note that vel_word and vel_valid are sample-domain inputs although they sit among the AHB pins in the north-east margin.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast one). The SRAMs' VDDARRAY! is tied to VDD inside the block, so no second supply reaches the chip.
+
+TopMetal2 carries the supply and nothing else. One 20 um strap per rail runs along each of the north and south edges, and between them 10 um straps alternate VDD and VSS every 50 um, each rail on a 100 um pitch. All of them run across the full die width. The chip grid must feed each rail at three taps on each edge strap, at W/6, W/2 and 5W/6 of the width, six taps per rail. These are the points the grid script writes and the sign-off IR analysis feeds from. Other feed points have not been analysed.
+
+.. list-table:: Edge straps and taps (runs/r013, build v4, used as sources in runs/r014)
+   :header-rows: 1
+
+   * - rail
+     - edge strap
+     - strap y (um)
+     - tap x (um)
+     - tap y (um)
+   * - VDD
+     - south
+     - 8.78 to 28.78
+     - 262.40, 787.20, 1312.00
+     - 18.78
+   * - VSS
+     - south
+     - 33.78 to 53.78
+     - 262.40, 787.20, 1312.00
+     - 43.78
+   * - VSS
+     - north
+     - 3377.24 to 3397.24
+     - 262.40, 787.20, 1312.00
+     - 3387.24
+   * - VDD
+     - north
+     - 3402.24 to 3422.24
+     - 262.40, 787.20, 1312.00
+     - 3412.24
+
+The 10 um straps sit at y = 113.78 + 100k um for VDD and 163.78 + 100k um for VSS (their south edges, 32 straps per rail). The database also holds two shorter 10 um VDD straps in the channels (y = 745 to 755 um and 2681 to 2691 um, x = 34.58 to 1538.46 um), present from the grid stage on.
+
+Below TopMetal2, the partitions' TopMetal1 stripes (8.20 um wide, 39.36 um pitch per rail) continue through the channels, the band and the margins, so the vertical mesh is unbroken from the south edge to the north edge. Across a partition there are 37 VDD and 36 VSS stripes, 303.4 um of stripe per rail (runs/r013, grid log of build v4). Cells take their supply from Metal1 rails, joined to TopMetal1 through via stacks, and the SRAM from Metal5 straps over its Metal4 pins.
+
+The supply terminals in the database are the ends of these shapes at the die edge: the TopMetal2 straps at the west and east edges, the margin TopMetal1 stripes at the north and south edges (VDD at x = 34.58 and 1530.26 um, VSS at x = 14.90, 54.26, 1510.58 and 1549.94 um, each 8.20 um wide), and the Metal1 rail ends at the west and east edges.
+
+.. list-table:: Power and static IR drop
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power on the virus workload, whole block
+     - 225.3 mW, of which 186.5 mW in the partitions and the SRAM
+     - runs/r014
+   * - supply current, derived at 1.2 V
+     - about 188 mA per rail
+     - runs/r014
+   * - power of one partition on the virus workload
+     - 45.8 mW
+     - runs/r011
+   * - static IR drop at the top
+     - 0.155% (VDD), 0.151% (VSS)
+     - runs/r014
+   * - static IR drop summed over both levels, x 1.25
+     - 0.346% (VDD), 0.318% (VSS), against 2%
+     - runs/r014
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and every crossing between them goes through a two-stage synchronizer or a handshake inside the block, so the chip may run them in any phase relation. Note that the BIST start pulses rely on clk_smp running at its full rate, because the register start lasts three clk_fab cycles and the TAP start one tck cycle, each several clk_smp periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period, func and bist
+     - period, shift
+     - mean insertion delay to the top's registers, slow / fast
+   * - clk_smp
+     - west edge, y = 1718.22 um, Metal3
+     - 7.14 ns
+     - 40 ns
+     - 3.476 ns / 1.534 ns
+   * - clk_fab
+     - north edge, x = 2.40 um, Metal2
+     - 13.33 ns
+     - 40 ns
+     - 1.152 ns / 0.492 ns
+   * - tck
+     - south edge, x = 2.40 um, Metal2
+     - 40 ns
+     - 40 ns
+     - 1.727 ns / 0.822 ns
+
+The insertion delays are the flow's figures on the finished database of runs/r013 (build v4). Sign-off reads the same 3.476 ns for clk_smp at the slow corner, with a skew of 0.537 ns over the top's own registers (runs/r014). We have no typical-corner insertion delays for this build.
+
+clk_smp enters at the middle of the band. The top builds its own tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the block should lie within 0.7 ns. Flat over 9,536 register and SRAM clock pins, the spread is 0.913 ns at the slow corner (u_group3 early, u_group0 late), 0.690 ns typical and 0.548 ns fast (runs/r014). clk_fab and tck each have a small tree of their own. The TAP's tdo register works on the falling edge of tck.
+
+The clock gates (sg13g2_slgcp_1) take scan_en as their test enable, so every gate is open while scan_en is 1.
+
+Port budgets
+------------
+
+Sign-off times three modes: func, bist (func with the BIST controller's enable register held on, so that the SRAMs are timed through their BIST ports) and shift. Each budget is the share of the period that the chip may use outside the block. It counts from the mean arrival of the clock at the block's registers at each corner, not from the clock pin. The chip's registers that talk to the block must therefore be balanced to that arrival, which is the insertion delay given under Clocks.
+
+Every mode uses a setup uncertainty of 0.2 ns, a hold uncertainty of 50 ps, derates of 0.95 and 1.05 on cell and net delays, sg13g2_buf_4 as the driver of every input and 10 fF on every output. A weaker driver or a larger load must be checked against the budgets again.
+
+.. list-table:: Budgets as signed off in runs/r014 (max / min, ns)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func and bist
+     - shift
+   * - adc_data[127:0]
+     - clk_smp
+     - input 2.9 / 0
+     - input 2.9 / 0
+   * - vel_word[15:0], vel_valid
+     - clk_smp
+     - input 3.6 / 0
+     - input 3.6 / 0
+   * - det_data[159:0], det_valid[15:0], det_lock[15:0]
+     - clk_smp
+     - output 3.2 / 0
+     - output 3.2 / 0
+   * - ahb_hresetn and every other AHB input
+     - clk_fab
+     - input 6.7 / 0
+     - input 6.7 / 0
+   * - ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+     - clk_fab
+     - output 6.7 / 0
+     - output 6.7 / 0
+   * - tms, tdi
+     - tck, rising edge
+     - input 20 / 0
+     - input 20 / 0
+   * - trst_n
+     - tck, rising edge
+     - input 10 / 0
+     - input 10 / 0
+   * - tdo
+     - tck, falling edge
+     - output 20 / 0
+     - output 20 / 0
+   * - scan_in[8:0]
+     - clk_smp
+     - held at 0
+     - input 20 / 0
+   * - scan_in[9]
+     - clk_fab
+     - held at 0
+     - input 20 / 0
+   * - scan_in[10]
+     - tck
+     - held at 0
+     - input 20 / 0
+   * - scan_out[8:0]
+     - clk_smp
+     - output 3.57 / 0
+     - output 20 / 0
+   * - scan_out[9]
+     - clk_fab
+     - output 6.67 / 0
+     - output 20 / 0
+   * - scan_out[10]
+     - tck
+     - output 20 / 0
+     - output 20 / 0
+   * - scan_en
+     - static
+     - 0
+     - 1
+   * - test_mode
+     - static
+     - 0
+     - 1
+   * - rst_smp_n
+     - asynchronous
+     - port paths within 7.14 ns, no hold check
+     - port paths within 40 ns, no hold check
+
+The tdo budget counts from the falling edge of tck, on which tdo changes. trst_n gets a quarter of the tck period because its release must also precede the falling edge that updates tdo. In func and bist, scan_in reaches only scan-flop inputs that scan_en = 0 deselects, so it is held at 0 there, and each scan_out is timed at half the period of its chain's clock. Every functional output is driven straight from a register, and adc_data, vel_word and vel_valid go straight into port registers.
+
+Resets
+------
+
+Each reset is asserted low and asynchronously, and a reset of one domain leaves the others running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - release
+     - what it does when asserted alone
+   * - rst_smp_n
+     - Asynchronous. Synchronized inside by two stages on clk_smp, then one release register in the band and in each partition, so every region leaves reset in the same cycle. test_mode = 1 bypasses all of them from the pin.
+     - Resets the sample domain: partitions, port registers, rate estimator, sample registers and the BIST controller (a run in progress is abandoned). det_data, det_valid and det_lock go to 0. STATUS bit 0 reads 1, and sample-domain AHB transfers are answered with ERROR while fabric registers answer as usual. The flag clears two clk_fab cycles after the synchronized release. The block restarts with the common spacing at 0x200000, both gain codes 0 and gs_not_loaded at 1, so the estimator holds until software clears gs_not_loaded again.
+   * - ahb_hresetn
+     - Used directly, with no synchronizer. Its release must be synchronous to clk_fab within the 6.7 ns AHB input budget.
+     - The slave answers HREADYOUT 1 and HRESP OKAY and accepts nothing. A transfer towards the sample domain is abandoned on the fabric side, and its acknowledge is dropped when the sample side completes it. STATUS loses its copy of BIST done and the fail flags. The first transfer, two clk_fab edges after release, is accepted.
+   * - trst_n
+     - Used directly, with no synchronizer. Its release must be synchronous to tck within the 10 ns budget.
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, tdo is held at 0 and the TAP's copy of the BIST result is cleared. A TAP BIST start already synchronized into the sample domain is not withdrawn.
+
+Every answer of every interface during a reset is listed in the interface description (Interface, section Resets).
+
+Start-up
+--------
+
+In normal operation test_mode and scan_en are held at 0, and clk_smp and clk_fab run. tck can stay stopped with trst_n held low. After the resets are released, software:
+
+- waits until STATUS (0x008) bit 0 reads 0,
+- loads the gain schedule (0x400 to 0x7FC, 256 words of nominal spacing and gain codes),
+- writes EST_CTRL (0x100) with its refine shift and bit 8 (gs_not_loaded) at 0,
+- sets the lane, slicer, lock and search registers if their reset values do not suit.
+
+From then on every vel_valid pulse seeds the common rate, which reaches the partitions 17 cycles after the velocity word is on vel_word (Specification, section Estimator timing and order). Every lane is enabled from reset, and capture and search are off. The AHB-Lite slave serves only 32-bit transfers. ahb_haddr[1:0], ahb_htrans[0], ahb_hburst, ahb_hprot and ahb_hmastlock are not read, but the pins exist and must be driven.
+
+Scan
+----
+
+Scan test uses shift mode: scan_en = 1, test_mode = 1 and all three clocks at 40 ns (25 MHz). test_mode bypasses the reset synchronizer and the release registers, so rst_smp_n drives every sample-domain reset straight from the pin. Every flop of the block is a scan flop (1,340 of them at the top, runs/r013, scan log of build v4), and no chain mixes clocks. The scan ports use half the shift period, as given under Port budgets.
+
+.. list-table:: Top chains (flop counts from the scan shift check of runs/r014)
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - contents
+     - flops
+   * - 0 to 7
+     - scan_in[k], scan_out[k]
+     - clk_smp
+     - partition chain k of u_group0, u_group1, u_group2 and u_group3 in that order, 261 or 262 flops in each
+     - 1,044 (chains 0, 2 and 5) or 1,048 (chains 1, 3, 4, 6 and 7)
+   * - 8
+     - scan_in[8], scan_out[8]
+     - clk_smp
+     - the top's sample-domain registers, from adc_q[96]
+     - 1,146
+   * - 9
+     - scan_in[9], scan_out[9]
+     - clk_fab
+     - the AHB-Lite slave and the synchronizers on clk_fab
+     - 112
+   * - 10
+     - scan_in[10], scan_out[10]
+     - tck
+     - the TAP and the BIST done synchronizer on tck, including the falling-edge tdo register
+     - 82, shift latency 81 cycles
+
+All eleven chains shift correctly in the scan shift check on the sign-off netlists of runs/r014. In that netlist the tdo register heads chain 10 and takes scan_in[10] on the falling edge of tck, which the 20 ns port budget leaves no time for (shift setup -1.199 ns, runs/r014). The register moves inside the chain, after one rising-edge flop (Specification, section Clocking and scan), so the order of chain 10 will change. Test patterns must be generated from the netlist of the build that is delivered.
+
+Test access port
+----------------
+
+The TAP has the IEEE 1149.1 state machine on tck and a 4-bit instruction register, which captures 0001. Test-Logic-Reset selects IDCODE. Data registers shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0010
+     - 32 bits, 0x1A5FE001
+   * - BIST_CTRL
+     - 1000
+     - 1 bit, Update-DR with 1 starts BIST
+   * - BIST_STATUS
+     - 1001
+     - 10 bits, bit 0 done, bits 9:1 fail per SRAM
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+The block has no boundary-scan register, so it offers neither SAMPLE/PRELOAD nor EXTEST, and every code other than IDCODE, BIST_CTRL and BIST_STATUS selects BYPASS. tdo changes on the falling edge of tck and is driven to 0 outside Shift-IR and Shift-DR. It is never high-impedance, so it cannot share a wire with another TDO.
+
+Memory BIST
+-----------
+
+A March C- engine in the sample domain tests all nine SRAMs at once: the two capture buffers of each partition and the gain schedule. It can be started from the AHB-Lite slave or from the TAP, and each start passes through its own synchronizer into the sample domain, so clk_smp must run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - how
+   * - register
+     - write 1 to BIST_CTRL (0x004). The register reads 0.
+   * - TAP
+     - load BIST_CTRL (1000), shift in 1 and pass Update-DR.
+
+A run takes 2,578 clk_smp cycles from hold to done, about 18.4 us at 7.14 ns (Specification, section Memory BIST). Starts are ignored while it runs and for 32 cycles after done. During the run capture and search stop and the search in progress is void, the estimator keeps its spacing and gains, and every AHB access to the gain schedule is answered with ERROR. gs_not_loaded is set at the start. Because the March writes every word of the gain schedule, software must load the table again before it clears gs_not_loaded.
+
+The fail flags in both registers are loaded once, when the synchronized done rises, and hold until the next run ends. Done reads 1 from the cycle after they are loaded and clears when the next run starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - STATUS (0x008)
+     - TAP BIST_STATUS
+   * - done
+     - bit 1
+     - bit 0
+   * - running
+     - bit 2
+     -
+   * - fail, u_group0 capture buffers A and B
+     - bits 4, 5
+     - bits 1, 2
+   * - fail, u_group1 capture buffers A and B
+     - bits 6, 7
+     - bits 3, 4
+   * - fail, u_group2 capture buffers A and B
+     - bits 8, 9
+     - bits 5, 6
+   * - fail, u_group3 capture buffers A and B
+     - bits 10, 11
+     - bits 7, 8
+   * - fail, gain schedule
+     - bit 12
+     - bit 9
+
+Partition abstract
+------------------
+
+The partitions are hard macros inside asfe, and the chip never connects to them directly. Their abstract is what the top was built and checked against. The figures below are read from the abstract that build v4 of runs/r013 used, the views of runs/r011. Its band-edge pins will move in the next partition build.
+
+.. list-table:: Obstructions of track_group (1454.40 x 733.32 um)
+   :header-rows: 1
+
+   * - layer
+     - obstruction
+   * - Metal1 to Metal5
+     - the whole outline
+   * - TopMetal1
+     - only its 73 supply stripes, 8.20 um wide over the full height, from x = 13.94 to 1439.10 um on a 19.68 um pitch (37 VDD, 36 VSS, VDD outermost)
+   * - TopMetal2
+     - none
+
+The supply pins of the partition are those same TopMetal1 stripes. Each gap between stripes leaves three free TopMetal1 tracks on the top's 3.28 um pitch, and the top routes the nets of u_group0 and u_group3 and the clock over the inner partitions on them. The top closes TopMetal1 between each partition edge and its outermost stripe (runs/r013), because a wire there can only leave through Metal5, which the partition obstructs.
+
+.. list-table:: Partition signal pins in its own coordinates (abstract of runs/r011 as used in runs/r013)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - position (um)
+   * - west
+     - adc_data[31:0]
+     - Metal3
+     - y = 15.12 to 718.20
+   * - east
+     - det_data[39:0], det_valid[3:0], det_lock[3:0]
+     - Metal3
+     - y = 11.34 to 721.98
+   * - south (band)
+     - ctl_* (54 pins)
+     - Metal4
+     - x = 8.16 to 341.28, mostly 6.24 apart
+   * - south (band)
+     - sts_* (60 pins)
+     - Metal4
+     - x = 348.00 to 719.04, mostly 6.24 apart
+   * - south (band)
+     - clk_smp
+     - Metal4
+     - x = 727.20
+   * - south (band)
+     - bist_* (16 pins)
+     - Metal4
+     - x = 742.56 to 1049.76
+   * - south (band)
+     - rst_smp_n, scan_en, scan_in[7:0], scan_out[7:0], test_mode
+     - Metal4
+     - x = 1070.40 to 1439.52
+
+Status and open items
+---------------------
+
+The design is not signed off. The top's sign-off run passed 23 checks (lock, size, design, structure, equiv, placement, grid, crossings, parasitics, corners, power, coverage, bench, rtl, exceptions, constrained, sdc, macros, ir, gatesim, mutants, drc and goals) and left routing, antenna, LVS, slack, clocks, electrical and levels open (runs/r014). Each open check has its row in the list of pending sign-off items.
+
+.. list-table:: Sign-off results
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - DRC
+     - clean
+     - runs/r014
+   * - routing
+     - 107 rule markers (83 TopMetal1 and 24 Metal5 shorts) and 27 shorts between nets, over u_group1 and u_group2, where nets of u_group0 and u_group3 run across the partition. The flow's route left 103 markers.
+     - runs/r014, runs/r013
+   * - LVS
+     - one short of VDD, VSS and net1724 (u_group0's bist_addr[0]) through the routing shorts
+     - runs/r014
+   * - antenna
+     - 78 nets over the ratio, worst 323.61 against 200 (gs_access_wdata[29] on Metal3). The route stage repairs antennas only on a route without markers.
+     - runs/r014
+   * - setup, func and bist, slow
+     - -1.278 ns on 8 endpoints, 4.03 ns in all, u_sample_registers/search_threshold to u_rate_estimator/search_accepted_index
+     - runs/r014
+   * - setup, shift, slow
+     - -1.199 ns, scan_in[10] to the tdo register at the head of chain 10
+     - runs/r014
+   * - hold, func and bist, fast
+     - -0.019 ns, u_sync_bist_start_tap to u_mbist_controller/partition_fail_q[1]
+     - runs/r014
+   * - hold, shift
+     - -0.088, -0.084 and -0.090 ns at the slow, typical and fast corners, scan_in[8] to adc_q[96] (flat over both levels -0.136 ns at the slow corner)
+     - runs/r014
+   * - clock-pin slew, typical
+     - 381.2 ps against 150 ps on 82 of 1,340 clock pins, the TAP registers on tck
+     - runs/r014
+   * - electrical
+     - slew of 2.603 ns and 2.526 ns against 2.507 ns at the scan_in[4] and scan_in[3] port buffers
+     - runs/r014
+   * - flat clk_smp skew
+     - 0.913 ns at the slow corner against 0.7 ns, 0.690 ns typical, 0.548 ns fast
+     - runs/r014
+   * - partition setup, slow
+     - -0.239 ns on 48 endpoints, 5.633 ns in all, gain_ki and slicer_level into the loop filters and lock detectors
+     - runs/r011
+   * - recovery of ahb_hresetn
+     - met
+     - runs/r014
+   * - scan shift of all eleven chains, four-state reset check
+     - pass
+     - runs/r014
+   * - throughput on the virus workload
+     - 14.4 outputs per cycle against at least 14.35
+     - runs/r014
+
+These changes are planned and will alter the figures in these notes:
+
+- The partition's 150 band-edge pins move onto free TopMetal1 tracks, one pin under each chosen track and spread over the partition's width, so that the nets of u_group0 and u_group3 drop straight over the inner partitions (Specification, section Band pin plan). This needs the partition rebuilt from its floorplan and the top after it, and it targets the routing shorts, the LVS short and the antenna violations. The top's west and east pins follow the partition's west and east pins, which the change does not move, but every pin position will be read again.
+- The tdo register moves inside scan chain 10, which changes the chain order and clears the shift setup miss.
+- The clock balance at the top's global route will add delay to early partitions as well as remove it from late ones, to bring the flat skew within 0.7 ns. The insertion delays under Clocks will change with it.
+- The partition's setup paths need a faster adder structure from synthesis or a pipeline stage, and either needs a rebuild from synthesis.
+
+No run has yet closed the top's setup miss in func and bist, the hold misses, the TAP clock slew or the scan_in port buffers.
+
+Two further items do not change the interface. The partition synthesizes to 35,942 cells against a first estimate of 18,000 (runs/r009_partition_rebuild.rst), which the die size already reflects. Five mutants survive, although both mutant draws pass their bars. In the partition's draw (runs/r011) they are the BIST comparator's clear stuck at 0, cfg_wdata never reset in track_group and the search lane's clear stuck at 0 in pattern_phase. In the top's draw (runs/r014) they are start_edge stuck at 1 in the BIST controller's bist_clear and the same search lane mutant in u_group3. Each waits for a better test.
