@@ -7,6 +7,7 @@ TRACK_GROUP_RTL ?= $(addprefix rtl/, \
   timing_detector.sv \
   loop_filter.sv \
   lock_detector.sv \
+  status_sum.sv \
   capture_control.sv \
   sram_256x32.sv \
   preamble_search.sv \

@@ -41,4 +41,5 @@ prove loop_filter loop_filter_reference loop_filter_decoded \
     "$work/loop_filter_old.sv" "$root/rtl/loop_filter.sv" "$here/loop_filter_wrap.sv" || status=1
 prove detector_pair detector_reference detector_rewritten "$work/timing_detector_old.sv" "$work/lock_detector_old.sv" \
     "$root/rtl/timing_detector.sv" "$root/rtl/lock_detector.sv" "$pair" || status=1
+prove status_sum status_sum_reference status_sum "$here/status_sum_reference.sv" "$root/rtl/status_sum.sv" || status=1
 exit $status
