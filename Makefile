@@ -126,3 +126,4 @@ clean-track_group:
 -include scripts/checks.mk
 -include flow/track_group/backend.mk
 -include flow/asfe/backend.mk
+-include scripts/handoff.mk
