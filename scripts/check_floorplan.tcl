@@ -184,6 +184,31 @@ proc check_top_floorplan {database sources} {
         }
       }
     }
+    # six taps: W/6, W/2 and 5W/6 on the southernmost and on the northernmost full-width strap
+    set edge_straps [lsort -integer -index 0 [lmap box $straps {expr {[$box getDX] > [$die dx] / 2 ? \
+      [list [expr {([$box yMin] + [$box yMax]) / 2}] $box] : [continue]}}]]
+    if {[llength $edge_straps] >= 2} {
+      set expected {}
+      foreach strap [list [lindex $edge_straps 0] [lindex $edge_straps end]] {
+        foreach fraction {1 3 5} {
+          lappend expected [list [expr {int(round([$die dx] * $fraction / 6.0))}] [lindex $strap 0]]
+        }
+      }
+      foreach point $points want $expected {
+        lassign [split [string trim $point {[]}] ,] layer x y
+        if {$want eq "" || $point eq ""} {
+          continue
+        }
+        set dx [expr {abs([ord::microns_to_dbu [string trim $x]] - [lindex $want 0])}]
+        set dy [expr {abs([ord::microns_to_dbu [string trim $y]] - [lindex $want 1])}]
+        if {$dx > 10 || $dy > 10} {
+          lappend failures [format "%s feed point %s is not the tap at %.2f, %.2f um" $net $point \
+            [ord::dbu_to_microns [lindex $want 0]] [ord::dbu_to_microns [lindex $want 1]]]
+        }
+      }
+    } else {
+      lappend failures "$net has no full-width TopMetal2 straps along the north and south edges"
+    }
     foreach point $points {
       lassign [split [string trim $point {[]}] ,] layer x y
       set x [ord::microns_to_dbu [string trim $x]]

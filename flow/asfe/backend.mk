@@ -101,6 +101,17 @@ check-floorplan-final-asfe: $(ASFE_BUILD)/final.odb
 	CHECK_LEVEL=asfe CHECK_DB=$(ASFE_BUILD)/final.odb \
 	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(ASFE_BUILD)/logs/check_floorplan_final.log
 
+# The bad configuration moves the middle VDD tap of the south strap 12.8 um off W/2.
+.PHONY: check-floorplan-bad-asfe
+check-floorplan-bad-asfe:
+	test -s $(ASFE_BUILD)/final.odb
+	mkdir -p $(CHECKS)/bad
+	sed 's/\["TopMetal2", 787.20, 18.78\]/["TopMetal2", 800.00, 18.78]/' signoff/asfe.toml > $(CHECKS)/bad/asfe.toml
+	! cmp -s signoff/asfe.toml $(CHECKS)/bad/asfe.toml
+	$(call expect_failure,floorplan_asfe_tap,VDD feed point .* is not the tap at 787.20,\
+	  env CHECK_LEVEL=asfe CHECK_DB=$(ASFE_BUILD)/final.odb CHECK_SOURCES=$(CHECKS)/bad/asfe.toml \
+	  openroad -exit -no_init scripts/check_floorplan.tcl)
+
 # FLAT CLOCK SKEW
 # The partition side comes from its sign-off run, whose netlist and parasitics belong together.
 ASFE_SKEW_PARTITION := build/signoff_run/track_group
