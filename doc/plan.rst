@@ -395,7 +395,12 @@ Clocking and scan
 
 clk_smp enters on the west edge at the band's height. Inside a partition it enters at the middle of the band-facing edge and is built as a tree with clusters of at most eight sinks, because the kit's Liberty limits every pin to a fanout of eight, clock pins included. The lane, search, capture and BIST clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper, test enable on scan_en) sit inside that tree. On the first routed partition the mean insertion delay is 1.815 ns at the slow corner, 1.135 ns typical and 0.759 ns fast, and the registers' arrivals spread over 0.415 ns at the slow corner.
 
-The top builds its own clk_smp tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the flat design lies within 0.7 ns at each corner. The partitions' Liberty views carry that delay in their arcs. The tree is balanced with delay buffers in front of each partition clock pin, and once the nets are globally routed a partition that comes out late loses some of them, because the clock nets to u_group0 and u_group3 can be pushed off TopMetal1 into a margin. clk_fab and tck have their own small trees at the top.
+The top's clk_smp structure has one root and two trunks. The root is the clk_smp port buffer on the west edge at the band's height. From it the tree builder makes a register trunk for the band and the margins (an H-tree over the top's registers, clusters of at most eight sinks) and a macro trunk to the four partition clock pins and the gain-schedule SRAM's two clock pins. Each partition pin must be reached early by the partition's own insertion delay, which the top reads from the partition's Liberty (the max_clock_tree_path of each corner) and from the partition's latency summary, so that every register and SRAM clock pin of the flat design lies within 0.7 ns at each corner.
+
+- The macro trunk reaches u_group1 and u_group2 across the band's edge, and u_group0 and u_group3 over their neighbour on TopMetal1, so its branches differ by the length of a partition.
+- Delay buffers (sg13g2_buf_4, about 0.15 ns each at the slow corner with their wire) stand in front of each partition pin. The tree stage places them from placement estimates.
+- Once the nets are globally routed, the balance is measured again on routed parasitics at the slow corner. A partition that comes out late first loses delay buffers, keeping one in front of its pin to drive the long net. Then the latest of the four partitions and the top registers sets the target, and every earlier one gets delay buffers: a partition at its clock pin, the top registers at the root of their trunk, and the SRAM clock pins together with the top registers. Up to three rounds run, each followed by an incremental global route.
+- clk_fab and tck have their own small trees. The TAP's registers are kept in the band with the rest of the band's logic, so the tck tree never crosses a partition.
 
 Each partition has eight scan chains of 261 or 262 flops, stitched by location. The top threads them through u_group0 to u_group3 in the RTL, so top chains 0 to 7 cross all four partitions, and it adds chain 8 (its clk_smp registers), chain 9 (clk_fab) and chain 10 (tck), so no chain mixes clocks. No chain ends on a synchronizer's first stage, and no lock-up latch is needed inside a partition because every flop there is on the same clock edge. The TAP's falling-edge tdo register sits second in chain 10, after one rising-edge flop. It takes that flop's bit half a cycle after it was launched and passes it on half a cycle later, so the chain has one shift cycle fewer than flops and needs no lock-up latch. At the head of the chain it took scan_in at the falling edge, which the scan port's budget of half a period leaves no time for.
 

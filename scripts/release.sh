@@ -61,6 +61,10 @@ step reset_xcheck_asfe make check-reset-xcheck-asfe
 step bist_final make check-bist-final
 step bench_figures make check-bench-figures
 
+# HAND-OFF VIEWS
+step handoff make handoff
+step handoff_views make check-handoff-views
+
 # SUMMARY
 for name in "${steps[@]}"; do
     read -r status seconds <"$out/$name.status"

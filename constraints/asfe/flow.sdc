@@ -47,10 +47,13 @@ set_output_delay {*}$test_clock -clock_fall -max 20.0 [get_ports tdo]
 set_output_delay {*}$test_clock -clock_fall -min 0.0 [get_ports tdo]
 
 # SCAN PORTS
-# Each chain's ports take half the period of the clock that the chain runs on. Outside shift mode
-# scan_in reaches only scan-flop inputs that scan_en = 0 deselects, so it is held at 0 here and
-# timed in shift mode alone.
-set_case_analysis 0 [get_ports scan_in*]
+# scan_en is free here, so scan_in is timed into the scan-flop inputs and hold repair sees the paths that
+# sign-off times in shift mode (scan_in[8] missed hold by 0.09 ns there in runs/r014 while held at 0
+# here). The flow's clocks keep their functional periods, so each scan_in gets no outside delay, a
+# tighter setup bound than shift mode's half of 40 ns. Each chain's output takes half its clock's period.
+set_input_delay {*}$sample_clock 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay {*}$fabric_clock 0.0 [get_ports {scan_in[9]}]
+set_input_delay {*}$test_clock 0.0 [get_ports {scan_in[10]}]
 set sample_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_output_delay {*}$sample_clock -max 3.57 $sample_chains
 set_output_delay {*}$sample_clock -min 0.0 $sample_chains

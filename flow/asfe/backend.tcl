@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set threads 6
-set hold_margin 0.05
+set hold_margin 0.10        ;# ns, 0.05 left -0.019 ns at the fast corner after extraction (runs/r014)
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set balance_tolerance 0.05  ;# ns, partition insertion against the top registers
@@ -177,6 +177,14 @@ proc partition_latency {} {
   return $latency
 }
 
+# Delay buffers in front of a clock pin
+proc delay_pin {pin count tag} {
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_delay_${tag}_[incr ::clock_delays]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
+  }
+}
+
 # Arrival at a pin in ns per corner, midway between early and late.
 proc pin_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
@@ -251,15 +259,6 @@ proc clock_report {} {
 }
 
 # CHECKS
-proc matches {patterns name} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc check_constraints {} {
   set problems {}
   foreach error [sta::check_timing_cmd 0 0 1 1 1 1 1] {

@@ -34,13 +34,6 @@ proc leaf_groups {} {
   return [dict map {driver arrivals} $groups {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
 }
 
-proc delay_pin {pin count tag} {
-  for {set index 0} {$index < $count} {incr index} {
-    set name clock_delay_${tag}_[incr ::clock_delays]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
-  }
-}
-
 set buffer_step 0.10
 set leaf_rounds 0
 while {$leaf_rounds < 6} {

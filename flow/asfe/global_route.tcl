@@ -81,11 +81,13 @@ estimate_parasitics -global_routing
 puts [join [clock_report] \n]
 
 # CLOCK BALANCE ON ROUTED PARASITICS
-# The clock nets to u_group0 and u_group3 lose their TopMetal1 tracks over the neighbouring partition
-# to the data nets and detour through a margin, so on routed parasitics those partitions came out up
-# to 0.55 ns late. The tree stage put delay buffers in front of every partition clock pin, and each
-# partition that is late here loses as many of them as its lateness allows. One is always kept, since
-# the long net from the tree would otherwise reach the partition pin with a 1.5 ns slew.
+# The clock nets to u_group0 and u_group3 cross the neighbouring partition, so on routed parasitics those
+# partitions came out up to 0.55 ns late, and u_group3 came out 0.43 ns early in runs/r013. The tree
+# stage put delay buffers in front of every partition clock pin. Each partition that is late here first
+# loses as many of them as its lateness allows; one is always kept, since the long net from the tree
+# would otherwise reach the partition pin with a 1.5 ns slew. Then the latest of the partitions and
+# the top registers sets the target, and every earlier one gets delay buffers in front: a partition at
+# its pin, the top registers at the root of their tree, and the SRAM at its clock pins with them.
 proc macro_delay_chain {group} {
   set chain {}
   set iterm [[[ord::get_db_block] findInst $group] findITerm clk_smp]
@@ -105,10 +107,19 @@ proc macro_delay_chain {group} {
   return $chain
 }
 
+proc reroute_clock {} {
+  detailed_placement
+  partitions_as PAD
+  global_route -end_incremental -allow_congestion
+  partitions_as BLOCK
+  estimate_parasitics -global_routing
+}
+
 set buffer_delay 0.15  ;# ns, one delay buffer at the slow corner with its wire
+set groups {u_group0 u_group1 u_group2 u_group3}
 set balance [dict get [clock_balance] slow]
 set removed {}
-foreach group {u_group0 u_group1 u_group2 u_group3} {
+foreach group $groups {
   lassign [dict get $balance $group] arrival offset
   set chain [macro_delay_chain $group]
   set count [expr {min([llength $chain] - 1, int(round($offset / $buffer_delay)))}]
@@ -120,11 +131,44 @@ puts "clock delay buffers removed: [llength $removed]"
 if {[llength $removed]} {
   global_route -start_incremental
   remove_buffers {*}$removed
-  detailed_placement
-  partitions_as PAD
-  global_route -end_incremental -allow_congestion
-  partitions_as BLOCK
-  estimate_parasitics -global_routing
+  reroute_clock
+  puts [join [clock_report] \n]
+}
+
+set register_root [get_pins -quiet clkbuf_regs_0_clk_smp/A]
+if {[llength $register_root] != 1} {
+  error "the top register tree has no root buffer clkbuf_regs_0_clk_smp"
+}
+for {set round 0} {$round < 3} {incr round} {
+  set balance [dict get [clock_balance] slow]
+  set target 0.0
+  foreach group $groups {
+    set target [expr {max($target, [lindex [dict get $balance $group] 1])}]
+  }
+  set additions {}
+  foreach group $groups {
+    set count [expr {int(round(($target - [lindex [dict get $balance $group] 1]) / $buffer_delay))}]
+    if {$count > 0} {
+      lappend additions $group/clk_smp $count
+    }
+  }
+  set count [expr {int(round($target / $buffer_delay))}]
+  if {$count > 0} {
+    lappend additions [get_full_name $register_root] $count
+    foreach pin [get_pins u_gain_schedule/u_ram/u_macro/A*CLK] {
+      lappend additions [get_full_name $pin] $count
+    }
+  }
+  puts [format "clock balance round %d: target %+.3f ns from the top mean, %d pins delayed" \
+    $round $target [expr {[llength $additions] / 2}]]
+  if {![llength $additions]} {
+    break
+  }
+  global_route -start_incremental
+  foreach {pin count} $additions {
+    delay_pin $pin $count balance
+  }
+  reroute_clock
   puts [join [clock_report] \n]
 }
 

@@ -35,6 +35,15 @@ proc read_views {corners} {
 
 source [file join [file dirname [info script]] ../common/signoff_rc.tcl]
 
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc load_stage {odb corners} {
   global platform_dir build_dir sdc_file
   read_views $corners

@@ -93,10 +93,13 @@ dict for {chain flops} $domains {
   if {[matches $first_stages [[lindex $order end] getName]]} {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
   }
-  # The falling-edge tdo register heads the TAP chain. Ahead of the rising-edge flops it shifts in
-  # step without a lock-up latch, because each rising edge takes what it loaded half a cycle before.
+  # The falling-edge tdo register follows the first rising-edge flop of the TAP chain. At the head it
+  # took scan_in at the falling edge, which the port's half-period budget leaves no time for (-1.199 ns
+  # in runs/r014). Between two rising-edge flops each of its paths has half a period, and it takes the
+  # bit that its predecessor launched half a cycle before, so the chain has one shift cycle fewer
+  # than flops and needs no lock-up latch.
   if {$chain == 10} {
-    set order [concat $falling $order]
+    set order [concat [lrange $order 0 0] $falling [lrange $order 1 end]]
   }
 
   set chain_wire 0.0
@@ -168,6 +171,27 @@ foreach port [get_ports {test_mode scan_in*}] {
   }
   regsub -all {\W} [get_name $port] _ label
   insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads -buffer_name ${label}_buffer
+}
+
+# The port buffers stand beside their pins. Where insert_buffer left them beside the loads, the port net
+# ran from the south-west corner and scan_in[3] and [4] broke the slew limit at the buffer (runs/r014).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    set master [$buffer getMaster]
+    if {[llength [$net getITerms]] == 1 && [string match sg13g2_buf* [$master getName]]} {
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
 }
 
 # PARTITION OUTPUTS
