@@ -47,6 +47,37 @@ switch $::env(ECO_STEP) {
     # The global router watches every change once a database holds routes. Its incremental mode
     # reroutes the touched nets at the end.
     global_route -start_incremental
+
+    # CAPACITANCE
+    # A driver over its capacitance limit on the extracted parasitics takes the next drive strength of
+    # its cell. Repair at global route leaves a 20% margin, and common_spacing[8] still read 301.9 fF
+    # against 300 fF at the slow corner in runs/r016.
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -no_line_splits
+    set violations [sta::redirect_string_end]
+    set resized 0
+    foreach line [split $violations \n] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set inst [get_cells -of_objects [get_pins $pin_name]]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
+        error "cannot size $master of $pin_name"
+      }
+      set larger [lsort -integer [lmap cell [get_lib_cells */${stem}*] {
+        set size [string range [get_name $cell] [string length $stem] end]
+        expr {[string is integer -strict $size] && $size > $strength ? $size : [continue]}
+      }]]
+      if {![llength $larger]} {
+        error "$master of $pin_name has no larger size"
+      }
+      replace_cell $inst ${stem}[lindex $larger 0]
+      puts "capacitance: [get_full_name $inst] $master -> ${stem}[lindex $larger 0]"
+      incr resized
+    }
+    puts "capacitance: $resized drivers resized"
+
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
     detailed_placement
