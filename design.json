@@ -12,6 +12,7 @@
     "rtl/timing_detector.sv",
     "rtl/loop_filter.sv",
     "rtl/lock_detector.sv",
+    "rtl/status_sum.sv",
     "rtl/track_lane.sv",
     "rtl/search_lane.sv",
     "rtl/preamble_search.sv",

@@ -45,6 +45,7 @@ module asfe_tb;
   logic clk_fab = 1'b0;
   logic tck = 1'b0;
   bit smp_parked = 1'b0;  // holds clk_smp low once it falls
+  bit tck_parked = 1'b0;  // holds tck low once it falls
 
   initial begin
     if (!$value$plusargs("period_ns=%f", smp_period))
@@ -63,8 +64,17 @@ module asfe_tb;
 
   initial begin
     #11.0;
-    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      if (tck || !tck_parked)
+        tck = ~tck;
+    end
   end
+
+  realtime fab_edge_time = 0.0;
+
+  always @(posedge clk_fab)
+    fab_edge_time = $realtime;
 
   // DUT
   logic rst_smp_n = 1'b0;
@@ -167,6 +177,8 @@ module asfe_tb;
 
   // SAMPLE DOMAIN STIMULUS AND MONITOR
   int cyc = 0;
+  realtime smp_edge_time = 0.0;
+  int released_at = 0;  // cycle in which rst_smp_n last rose
   event smp_tick;
 
   logic [127:0] adc_fill = '0;
@@ -195,6 +207,7 @@ module asfe_tb;
 
   always @(posedge clk_smp) begin
     cyc = cyc + 1;
+    smp_edge_time = $realtime;
     #(smp_period * 0.2);
 
     if (adc_plan.exists(cyc))
@@ -583,6 +596,7 @@ module asfe_tb;
     @(posedge clk_smp);
     #(smp_period * 0.2);
     rst_smp_n = 1'b1;
+    released_at = cyc;
     wait_sample_ready();
     step(1);
   endtask
@@ -643,8 +657,26 @@ module asfe_tb;
     @(posedge clk_smp);
     #(smp_period * 0.2);
     rst_smp_n = 1'b1;
+    released_at = cyc;
     wait_sample_ready();
     step(1);
+  endtask
+
+  // The band leaves reset on the third clk_smp edge after rst_smp_n rises. The release is put off until
+  // that edge falls at least margin ns from every clk_fab edge, and the task returns on it.
+  task automatic release_clear_of_fabric(input real margin);
+    real offset;
+    forever begin
+      @(posedge clk_smp);
+      offset = $realtime + 3.0 * smp_period - fab_edge_time;
+      offset = offset - FAB_PERIOD * $floor(offset / FAB_PERIOD);
+      if (offset > margin && offset < FAB_PERIOD - margin)
+        break;
+    end
+    #(smp_period * 0.2);
+    rst_smp_n = 1'b1;
+    released_at = cyc;
+    repeat (3) @(posedge clk_smp);
   endtask
 
   // A steady input of 120 decides +1 with no slicer error on every output, so the lanes lock.
@@ -1591,6 +1623,9 @@ module asfe_tb;
     logic [23:0] refined;
     int refine_from;
     int steps;
+    int refine_at;
+    int unlocked_at;
+    logic [127:0] word;
 
     watchdog_ns = 120000.0;
     top_words = '{16'hFF00, 16'hFF01, 16'hFF80, 16'hFFFF};
@@ -1684,9 +1719,51 @@ module asfe_tb;
     ahb_write(A_EST_CTRL, 32'h0);
     ahb_read(A_EST_SPACING, data);
     refined = data[23:0];
+    gs_write(8'h18, gain_entry(24'h180000, 0, 0));
+    gs_write(8'h19, gain_entry(24'h180000, 0, 0));
     velocity(16'h1800);
     expect_spacing(refined, "new word with the lanes locked");
-    ahb_write(A_EST_CTRL, 32'h8);
+
+    // With both gain codes 0 the integrators stay at -2^24 whatever the input. All 16 lanes are locked when
+    // the refinement samples them, so the sum is -2^24 and refine shift 4 moves the spacing by exactly -2^17.
+    // Track 0 is driven off its level so that its lock falls while the refinement forms its average, which
+    // must keep the sum sampled with the count.
+    ahb_write(A_EST_CTRL, 32'h4);
+    refine_at = released_at + 258;
+    while (refine_at < cyc + 80)
+      refine_at += 256;
+    while (cyc < refine_at - 60)
+      step(1);
+    ahb_read(A_EST_SPACING, data);
+    refined = data[23:0];
+    word = all_tracks(8'd120);
+    word[7:0] = 8'd60;
+    for (int c = refine_at - 11; c < refine_at - 3; c++)
+      adc_plan[c] = word;
+    unlocked_at = -1;
+    while (cyc < refine_at + 40) begin
+      step(1);
+      if (unlocked_at < 0 && !seen_lock[0])
+        unlocked_at = cyc;
+    end
+    adc_plan.delete();
+    if (unlocked_at < refine_at || unlocked_at > refine_at + 10)
+      fail($sformatf("track 0 unlocked %0d cycles after the refinement sampled the locks, expected 0 to 10",
+                     unlocked_at - refine_at));
+    ahb_read(A_EST_SPACING, data);
+    if (data[23:0] !== refined - 24'h20000)
+      fail($sformatf("refinement with track 0 unlocking moved the spacing from 0x%06h to 0x%06h", refined,
+                     data[23:0]));
+
+    // The lanes take an output in every cycle and the steady input holds the averaged slicer error at 0.
+    // A LOCK write of lock on 0 and lock off 10 must leave the slicer level alone, so no lane may unlock.
+    ahb_write(A_LOCK, {4'h0, 12'd10, 4'h0, 12'd0});
+    step(20);
+    if (seen_lock !== 16'hFFFF)
+      fail($sformatf("det_lock 0x%04h after a LOCK write with a steady input", seen_lock));
+    ahb_write(A_LOCK, 32'h00180008);
+
+    // No lane locked
     ahb_write(A_LANE_ENABLE, 32'h0);
     step(100);
     ahb_read(A_EST_SPACING, data);
@@ -1778,6 +1855,30 @@ module asfe_tb;
   endtask
 
   // RUN seed
+  // A write of gs_not_loaded raises the request one clk_fab cycle after it is accepted, and the register loads
+  // on the fourth clk_smp edge after the request. The write of 1 is timed so that the hold starts late cycles
+  // after the seed register takes the seed of word, with the request well clear of a clk_smp edge.
+  task automatic hold_after_seed(input logic [15:0] word, input int late);
+    realtime request;
+    real periods;
+    int lead;
+    int hold_from;
+
+    @(posedge clk_fab);
+    lead = 9;
+    forever begin
+      request = $realtime + (lead + 1) * FAB_PERIOD;
+      periods = (request - smp_edge_time) / smp_period;
+      if (periods - $floor(periods) > 0.1 && periods - $floor(periods) < 0.9)
+        break;
+      lead++;
+    end
+    hold_from = cyc + int'($floor(periods)) + 4;
+    vel_plan[hold_from - 15 - late] = word;
+    repeat (lead - 2) @(posedge clk_fab);
+    ahb_write(A_EST_CTRL, 32'h100);
+  endtask
+
   task automatic run_seed();
     logic [7:0] seed_bins [2];
     logic [7:0] bin;
@@ -1854,6 +1955,23 @@ module asfe_tb;
       end
     end
     $display("%0d seed trials around gain-schedule accesses", trial);
+
+    // A hold from the cycle after a seed load keeps the spacing from before the load, and a hold one cycle
+    // later keeps the new seed. Either way the seed is complete, so none is pending.
+    for (int late = 0; late < 2; late++) begin
+      seed_old = gs_shadow[8'h50][23:0];
+      seed_new = gs_shadow[8'h30][23:0];
+      ahb_write(A_EST_CTRL, 32'h0);
+      velocity(16'h5000);
+      expect_spacing(seed_old, "seed before the hold");
+      hold_after_seed(16'h3000, late);
+      step(30);
+      ahb_read(A_EST_STATUS, entry);
+      ahb_read(A_EST_SPACING, spacing);
+      if (entry[8] || spacing[23:0] !== (late == 0 ? seed_old : seed_new))
+        fail($sformatf("hold %0d cycles after a seed load: seed pending %0b, EST_SPACING 0x%06h, expected 0x%06h", late,
+                       entry[8], spacing[23:0], late == 0 ? seed_old : seed_new));
+    end
   endtask
 
   // RUN ahb
@@ -2047,11 +2165,17 @@ module asfe_tb;
       fail("gain-schedule read during the sample reset not answered with ERROR");
     ahb_expect(A_ID, ID_VALUE, "ID during the sample reset");
     ahb_expect(12'h00C, 32'h0, "unmapped during the sample reset");
-    @(posedge clk_smp);
-    #(smp_period * 0.2);
-    rst_smp_n = 1'b1;
-    wait_sample_ready();
-    ahb_expect(A_SEARCH_STEP, 32'h4000, "SEARCH_STEP after the sample reset");
+
+    // STATUS bit 0 clears two clk_fab edges after the band leaves reset. A transfer accepted on the second
+    // edge still gets ERROR, and the one that follows it back to back is taken.
+    release_clear_of_fabric(1.0);
+    ahb_claim();
+    ahb_queue.push_back('{1'b0, 3'd2, A_SEARCH_STEP, 32'h0});
+    ahb_queue.push_back('{1'b0, 3'd2, A_SEARCH_STEP, 32'h0});
+    ahb_run();
+    if (ahb_answers.size() != 2 || !ahb_answers[0].error || ahb_answers[1].error
+        || ahb_answers[1].rdata !== 32'h4000)
+      fail("reads after the band left reset: the one on the second clk_fab edge must get ERROR, the next 0x4000");
   endtask
 
   // RUN reset_smp
@@ -2368,6 +2492,21 @@ module asfe_tb;
       fail("lanes lost lock across the fabric reset");
     expect_alternate = 1'b0;
 
+    // Fabric reset one clk_fab cycle into the BIST start request of a BIST_CTRL write. clk_smp is held low
+    // from before the request rises until the reset, so BIST can only start from a request left after it.
+    ahb_write(A_BIST_CTRL, 32'h1);
+    smp_parked = 1'b1;
+    @(posedge clk_fab);
+    #(FAB_PERIOD * 0.2);
+    ahb_hresetn = 1'b0;
+    #(FAB_PERIOD * 0.3);
+    ahb_hresetn = 1'b1;
+    smp_parked = 1'b0;
+    step(20);
+    ahb_read(A_STATUS, data);
+    if (data[2:1] !== 2'b00)
+      fail($sformatf("STATUS 0x%08h, BIST started from a request cut by the fabric reset", data));
+
     // TAP reset during a BYPASS shift, then IDCODE from reset and after an instruction load
     tap_reset();
     tap_instruction(IR_BYPASS);
@@ -2493,8 +2632,14 @@ module asfe_tb;
     ahb_access(1'b1, 3'd2, 12'h7FC, 32'h0, answer);
     if (!answer.error)
       fail("gain-schedule write during BIST not answered with ERROR");
-    ahb_write(A_BIST_CTRL, 32'h1);
     ahb_expect(A_EST_CTRL, 32'h100, "gs_not_loaded during BIST");
+
+    // A start while BIST runs is ignored, so it must not set gs_not_loaded again.
+    ahb_write(A_EST_CTRL, 32'h0);
+    ahb_write(A_BIST_CTRL, 32'h1);
+    step(10);
+    ahb_expect(A_EST_CTRL, 32'h0, "gs_not_loaded cleared during BIST, after a second start");
+    ahb_write(A_EST_CTRL, 32'h100);
     step(600);
     ahb_expect(A_EST_SPACING, {8'h0, VIRUS_SPACING}, "spacing during BIST");
     wait (finished);
@@ -2522,11 +2667,12 @@ module asfe_tb;
     if (captured[9:0] !== 10'h001)
       fail($sformatf("BIST_STATUS over TDO 0x%03h, expected done and no fail", captured[9:0]));
 
-    // From the TAP with BIST_CTRL left selected, which must give one run only
+    // From the TAP with tck stopped low after Update-DR, so the start request stays high. One run only.
     tap_instruction(IR_BIST_CTRL);
     tap_shift(1'b0, 1, 64'h1, captured);
+    tck_parked = 1'b1;
     from = cyc;
-    wait_bist("the TAP without a TAP reset", from, cycles);
+    wait_bist("the TAP with tck stopped", from, cycles);
 
     // Capture restarts from address 0 when the hold falls, between 8 and 40 cycles before done is seen in
     // STATUS, and the search of that capture is the first to report since the voided ones.
@@ -2541,6 +2687,7 @@ module asfe_tb;
     ahb_read(A_STATUS, data);
     if (data[2:1] !== 2'b01)
       fail($sformatf("STATUS 0x%08h after the TAP BIST, which ran again", data));
+    tck_parked = 1'b0;
 
     // The word kept during the hold seeds once the table is back.
     gs_write(8'h20, gain_entry(24'h240000, 0, 0));
