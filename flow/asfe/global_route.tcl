@@ -68,12 +68,15 @@ global_connect
 # GLOBAL ROUTE
 # Congestion is allowed, because gcells that straddle a partition edge read as closed to horizontal
 # wires. The overflow is reported by region and left to the detailed router, which sees the real shapes.
+# Five rounds of rip-up and reroute, not thirty: on the same placement thirty rounds ended with an
+# overflow of 781 against 92 after five, and pushed the clock net to u_group0 off its TopMetal1 track
+# into a margin, 1.4 ns late (builds asfe_t1 and grt_exp2).
 file delete -force $build_dir/9_congestion.rpt $build_dir/9_congestion_repair.rpt
 align_top_tracks
 close_partition_edges
 pin_access
 partitions_as PAD
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/9_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $build_dir/9_congestion.rpt -verbose
 partitions_as BLOCK
 set overflow [overflow_by_region $build_dir/9_congestion.rpt]
 puts "global route overflow: $overflow"
@@ -128,7 +131,10 @@ foreach group $groups {
   }
 }
 puts "clock delay buffers removed: [llength $removed]"
+# Edits are made on placement parasitics: with routed parasitics each edit asks the global router
+# for the changed nets at once, without leave for congestion, and it stopped with GRT-0232 (asfe_t2).
 if {[llength $removed]} {
+  estimate_parasitics -placement
   global_route -start_incremental
   remove_buffers {*}$removed
   reroute_clock
@@ -164,6 +170,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $additions]} {
     break
   }
+  estimate_parasitics -placement
   global_route -start_incremental
   foreach {pin count} $additions {
     delay_pin $pin $count balance
