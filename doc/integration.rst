@@ -3,7 +3,7 @@ Integration notes
 
 asfe is the 16-track asynchronous sampling front end of the tape channel chip, built as one hardened block in IHP SG13G2. It runs from three asynchronous clocks (the 140 MHz sample clock clk_smp, the AHB-Lite clock clk_fab and the test clock tck) and one supply pair, VDD and VSS. Inside the block, four copies of the hardened partition track_group (u_group0 to u_group3, four tracks each) are stacked around a band that holds the top logic and the gain-schedule SRAM. The chip holds two of these blocks.
 
-The block is not signed off. Its latest whole sign-off run ended SIGNOFF OPEN, with routing shorts, an LVS short, antenna violations and timing misses (runs/r014_top_second_signoff.rst), and the partition inside it still misses setup (runs/r011_partition_signoff_rc.rst). The open items are listed in the last section. Every figure in these notes names the run it comes from. Pin positions, the grid and the clock figures are read from the finished top database of runs/r013_top_back_end_3.rst (build v4), which is the layout signed off in runs/r014. Several of them will change with the next build.
+The block is not signed off. Its latest whole sign-off run (runs/r019_top_signoff_3.rst) failed, with routing shorts over u_group1, one LVS short, antenna violations, a setup miss of 0.710 ns and small hold, clock-slew and capacitance misses. The open items are listed in the last section. Every figure in these notes names the run it comes from. The pin tables were read from the finished top database of runs/r013_top_back_end_3.rst; the top's own pins did not move in runs/r018_top_back_end_4.rst, while the partition's band-edge pins, which are internal to the block, now sit on free TopMetal1 tracks (Specification, section Band pin plan).
 
 Outline
 -------
@@ -254,20 +254,23 @@ The supply terminals in the database are the ends of these shapes at the die edg
      - value
      - run
    * - power on the virus workload, whole block
-     - 225.3 mW, of which 186.5 mW in the partitions and the SRAM
-     - runs/r014
+     - 228.9 mW
+     - runs/r019
    * - supply current, derived at 1.2 V
-     - about 188 mA per rail
-     - runs/r014
+     - about 191 mA per rail
+     - runs/r019
    * - power of one partition on the virus workload
-     - 45.8 mW
-     - runs/r011
+     - 46.8 mW
+     - runs/r016
    * - static IR drop at the top
-     - 0.155% (VDD), 0.151% (VSS)
-     - runs/r014
+     - 0.133% (VDD), 0.129% (VSS)
+     - runs/r019
+   * - static IR drop in the partition
+     - 0.098% (VDD), 0.114% (VSS)
+     - runs/r016
    * - static IR drop summed over both levels, x 1.25
-     - 0.346% (VDD), 0.318% (VSS), against 2%
-     - runs/r014
+     - 0.289% (VDD), 0.303% (VSS), against 2%
+     - runs/r019
 
 Clocks
 ------
@@ -300,7 +303,7 @@ The three clocks are asynchronous to each other, and every crossing between them
 
 The insertion delays are the flow's figures on the finished database of runs/r013 (build v4). Sign-off reads the same 3.476 ns for clk_smp at the slow corner, with a skew of 0.537 ns over the top's own registers (runs/r014). We have no typical-corner insertion delays for this build.
 
-clk_smp enters at the middle of the band. The top builds its own tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the block should lie within 0.7 ns. Flat over 9,536 register and SRAM clock pins, the spread is 0.913 ns at the slow corner (u_group3 early, u_group0 late), 0.690 ns typical and 0.548 ns fast (runs/r014). clk_fab and tck each have a small tree of their own. The TAP's tdo register works on the falling edge of tck.
+clk_smp enters at the middle of the band. The top builds its own tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the block should lie within 0.7 ns. Flat over 9,740 register and SRAM clock pins, the spread is 0.761 ns at the slow corner, 0.463 ns typical and 0.306 ns fast (runs/r019); the four partitions lie within 0.09 ns of each other, and the spread runs from the earliest top registers in the east margin to the partitions' capture-buffer clock pins. clk_fab and tck each have a small tree of their own. The TAP's tdo register works on the falling edge of tck.
 
 The clock gates (sg13g2_slgcp_1) take scan_en as their test enable, so every gate is open while scan_en is 1.
 
@@ -458,7 +461,7 @@ Scan test uses shift mode: scan_en = 1, test_mode = 1 and all three clocks at 40
      - the TAP and the BIST done synchronizer on tck, including the falling-edge tdo register
      - 82, shift latency 81 cycles
 
-All eleven chains shift correctly in the scan shift check on the sign-off netlists of runs/r014. In that netlist the tdo register heads chain 10 and takes scan_in[10] on the falling edge of tck, which the 20 ns port budget leaves no time for (shift setup -1.199 ns, runs/r014). The register moves inside the chain, after one rising-edge flop (Specification, section Clocking and scan), so the order of chain 10 will change. Test patterns must be generated from the netlist of the build that is delivered.
+All eleven chains shift correctly in the scan shift check on the sign-off netlists of runs/r019. The tdo register sits second in chain 10, after one rising-edge flop, so the chain's 82 flops shift in 81 cycles (Specification, section Clocking and scan), and shift timing passes (runs/r019). Test patterns must be generated from the netlist of the build that is delivered.
 
 Test access port
 ----------------
@@ -536,7 +539,7 @@ The fail flags in both registers are loaded once, when the synchronized done ris
 Partition abstract
 ------------------
 
-The partitions are hard macros inside asfe, and the chip never connects to them directly. Their abstract is what the top was built and checked against. The figures below are read from the abstract that build v4 of runs/r013 used, the views of runs/r011. Its band-edge pins will move in the next partition build.
+The partitions are hard macros inside asfe, and the chip never connects to them directly. Their abstract is what the top was built and checked against. The obstructions below hold for the abstract of runs/r016 as for that of runs/r011. The pin table was read from the abstract of runs/r011; in the partition of runs/r016 the band-edge pins keep their order and layer but each sits under a free TopMetal1 track (Specification, section Band pin plan).
 
 .. list-table:: Obstructions of track_group (1454.40 x 733.32 um)
    :header-rows: 1
@@ -591,7 +594,7 @@ The supply pins of the partition are those same TopMetal1 stripes. Each gap betw
 Status and open items
 ---------------------
 
-The design is not signed off. The top's sign-off run passed 23 checks (lock, size, design, structure, equiv, placement, grid, crossings, parasitics, corners, power, coverage, bench, rtl, exceptions, constrained, sdc, macros, ir, gatesim, mutants, drc and goals) and left routing, antenna, LVS, slack, clocks, electrical and levels open (runs/r014). Each open check has its row in the list of pending sign-off items.
+The design is not signed off. The top's third sign-off run failed on electrical, mutants and rtl and left routing, antenna, LVS, slack, clocks and levels open (runs/r019). Its mutants and rtl checks failed only because the top's design list lacked one new partition file; a rerun with the list corrected is recorded in the same run record. Each open check has its row in the list of pending sign-off items.
 
 .. list-table:: Sign-off results
    :header-rows: 1
@@ -601,57 +604,47 @@ The design is not signed off. The top's sign-off run passed 23 checks (lock, siz
      - run
    * - DRC
      - clean
-     - runs/r014
+     - runs/r019
    * - routing
-     - 107 rule markers (83 TopMetal1 and 24 Metal5 shorts) and 27 shorts between nets, over u_group1 and u_group2, where nets of u_group0 and u_group3 run across the partition. The flow's route left 103 markers.
-     - runs/r014, runs/r013
+     - 44 rule markers (34 TopMetal1 and 10 Metal5 shorts) and 10 shorts between nets, all over u_group1 within 70 um of its edges, on five band nets whose repeaters stand in the margin beside it
+     - runs/r018, runs/r019
    * - LVS
-     - one short of VDD, VSS and net1724 (u_group0's bist_addr[0]) through the routing shorts
-     - runs/r014
+     - one short of VDD, VSS and u_group0's bist_addr[4] through those shorts
+     - runs/r019
    * - antenna
-     - 78 nets over the ratio, worst 323.61 against 200 (gs_access_wdata[29] on Metal3). The route stage repairs antennas only on a route without markers.
-     - runs/r014
+     - 71 nets over the ratio, worst 795.71 against 200. The route stage repairs antennas only on a route without markers.
+     - runs/r019
    * - setup, func and bist, slow
-     - -1.278 ns on 8 endpoints, 4.03 ns in all, u_sample_registers/search_threshold to u_rate_estimator/search_accepted_index
-     - runs/r014
+     - -0.710 ns on 23 endpoints, 1.785 ns in all, u_group1 sts_search_metric[1] to u_rate_estimator/search_accepted_index
+     - runs/r019
    * - setup, shift, slow
-     - -1.199 ns, scan_in[10] to the tdo register at the head of chain 10
-     - runs/r014
-   * - hold, func and bist, fast
-     - -0.019 ns, u_sync_bist_start_tap to u_mbist_controller/partition_fail_q[1]
-     - runs/r014
-   * - hold, shift
-     - -0.088, -0.084 and -0.090 ns at the slow, typical and fast corners, scan_in[8] to adc_q[96] (flat over both levels -0.136 ns at the slow corner)
-     - runs/r014
+     - passes
+     - runs/r019
+   * - hold, fast, every mode
+     - -0.003 ns, u_sync_bist_start_tap/stage1 to u_mbist_controller/bist_wen
+     - runs/r019
    * - clock-pin slew, typical
-     - 381.2 ps against 150 ps on 82 of 1,340 clock pins, the TAP registers on tck
-     - runs/r014
+     - 213.2 ps against 150 ps on 30 of 1,340 clock pins, ADC port registers in the west margin
+     - runs/r019
    * - electrical
-     - slew of 2.603 ns and 2.526 ns against 2.507 ns at the scan_in[4] and scan_in[3] port buffers
-     - runs/r014
+     - u_ahb_slave/hrdata[15] and [14] drive 312.6 and 306 fF against 300 fF
+     - runs/r019
    * - flat clk_smp skew
-     - 0.913 ns at the slow corner against 0.7 ns, 0.690 ns typical, 0.548 ns fast
-     - runs/r014
-   * - partition setup, slow
-     - -0.239 ns on 48 endpoints, 5.633 ns in all, gain_ki and slicer_level into the loop filters and lock detectors
-     - runs/r011
-   * - recovery of ahb_hresetn
-     - met
-     - runs/r014
-   * - scan shift of all eleven chains, four-state reset check
+     - 0.761 ns at the slow corner against 0.7 ns, 0.463 ns typical, 0.306 ns fast
+     - runs/r019
+   * - partition sign-off
+     - every check passes but one capacitance pin (301.9 fF against 300 fF) on the partition used here (runs/r016); the ECO stage now resizes that driver (runs/r017)
+     - runs/r016, runs/r017
+   * - static IR drop on the virus, summed over both levels at 1.25 x power
+     - 0.289% (VDD) and 0.303% (VSS) against 2%
+     - runs/r019
+   * - scan shift of all eleven chains, four-state reset, BIST on the final netlists from both starts
      - pass
-     - runs/r014
+     - runs/r019
    * - throughput on the virus workload
      - 14.4 outputs per cycle against at least 14.35
-     - runs/r014
+     - runs/r019
 
-These changes are planned and will alter the figures in these notes:
+No run has yet closed the top's setup, routing, antenna, hold, clock-slew or capacitance misses, or the flat skew at the slow corner. The next attempts are a tighter slew limit for the top's flow, band nets kept free of repeaters beside a partition, and a clock balance that sees the partitions' capture-buffer clock pins.
 
-- The partition's 150 band-edge pins move onto free TopMetal1 tracks, one pin under each chosen track and spread over the partition's width, so that the nets of u_group0 and u_group3 drop straight over the inner partitions (Specification, section Band pin plan). This needs the partition rebuilt from its floorplan and the top after it, and it targets the routing shorts, the LVS short and the antenna violations. The top's west and east pins follow the partition's west and east pins, which the change does not move, but every pin position will be read again.
-- The tdo register moves inside scan chain 10, which changes the chain order and clears the shift setup miss.
-- The clock balance at the top's global route will add delay to early partitions as well as remove it from late ones, to bring the flat skew within 0.7 ns. The insertion delays under Clocks will change with it.
-- The partition's setup paths need a faster adder structure from synthesis or a pipeline stage, and either needs a rebuild from synthesis.
-
-No run has yet closed the top's setup miss in func and bist, the hold misses, the TAP clock slew or the scan_in port buffers.
-
-Two further items do not change the interface. The partition synthesizes to 35,942 cells against a first estimate of 18,000 (runs/r009_partition_rebuild.rst), which the die size already reflects. Five mutants survive, although both mutant draws pass their bars. In the partition's draw (runs/r011) they are the BIST comparator's clear stuck at 0, cfg_wdata never reset in track_group and the search lane's clear stuck at 0 in pattern_phase. In the top's draw (runs/r014) they are start_edge stuck at 1 in the BIST controller's bist_clear and the same search lane mutant in u_group3. Each waits for a better test.
+Two further items do not change the interface. The partition synthesizes to 37,168 cells against a first estimate of 18,000 (runs/r015_partition_timing_rewrite.rst), which the die size already reflects. Five mutants survive in the two draws, each judged equivalent at the ports: the partition's cfg_wdata without reset, a search lane's pattern_phase not cleared (in both draws), and the BIST comparator's clear stuck at 0 and macro_wen stuck at 1.

@@ -206,3 +206,63 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - DRC clean; 107 router rule markers, 27 shorts
      - 231,610 um2 of cells
      - r014_top_second_signoff.rst
+   * - partition build 1, RTL 22c86ba
+     - track_group
+     - extracted, before the ECO
+     - +0.219
+     - 
+     - -0.020
+     - 0
+     - 0 router markers
+     - 414,883 um2 after synthesis
+     - r015_partition_timing_rewrite.rst
+   * - partition build 2, RTL d4f2fe0
+     - track_group
+     - finished
+     - +0.076
+     - 0
+     - +0.012
+     - 0
+     - 0 router markers
+     - 55.4%
+     - r015_partition_timing_rewrite.rst
+   * - partition sign-off 3, on build 2
+     - track_group
+     - sign-off
+     - +0.0763
+     - 0
+     - +0.0198
+     - n/a
+     - DRC clean; one pin 301.9 fF over 300 fF
+     - 55.4%
+     - r016_partition_signoff_3.rst
+   * - top back end 4 trial (asfe_t1), thirty rip-up rounds
+     - asfe
+     - global route
+     - 
+     - 
+     - 
+     - 577 at partitions, 108 elsewhere
+     - 
+     - 
+     - r018_top_back_end_4.rst
+   * - top back end 4 (asfe_t2), flow 920b212
+     - asfe
+     - finished
+     - -0.710
+     - -1.785
+     - -0.003
+     - 464 at partitions, 37 elsewhere (five rounds)
+     - 44 router markers
+     - 226,129 um2 of cells
+     - r018_top_back_end_4.rst
+   * - top sign-off 3, on back end 4
+     - asfe
+     - sign-off
+     - -0.710
+     - -1.785
+     - -0.003
+     - n/a
+     - DRC clean; 44 router markers, 10 shorts, 1 LVS short
+     - 226,129 um2 of cells
+     - r019_top_signoff_3.rst

@@ -1,28 +1,28 @@
 name,figure,value
 asfe,bench_output_samples_per_cycle,14.4
-asfe,cell_area_um2,231610
+asfe,cell_area_um2,226129
 asfe,core_area_um2,5.39777e+06
 asfe,die_area_um2,5.40967e+06
 asfe,excepted_endpoints,2934
 asfe,exceptions,24
-asfe,hold_slack_ns,-0.090351
+asfe,hold_slack_ns,-0.00303
 asfe,max_delays_ns,47.14
 asfe,period_ns,7.14
-asfe,power_mw,225.279
-asfe,setup_slack_ns,-1.27766
+asfe,power_mw,228.869
+asfe,setup_slack_ns,-0.710361
 asfe,synth_cells,7754
 asfe,timed_endpoints,14313
-asfe,wire_length_um,1.48179e+06
+asfe,wire_length_um,1.38162e+06
 track_group,bench_output_samples_per_cycle,14.4
-track_group,cell_area_um2,471465
+track_group,cell_area_um2,482164
 track_group,core_area_um2,1.04858e+06
 track_group,die_area_um2,1.06654e+06
 track_group,excepted_endpoints,0
 track_group,exceptions,5
-track_group,hold_slack_ns,0.035745
+track_group,hold_slack_ns,0.019773
 track_group,period_ns,7.14
-track_group,power_mw,45.763
-track_group,setup_slack_ns,-0.238799
-track_group,synth_cells,35942
-track_group,timed_endpoints,19727
-track_group,wire_length_um,1.32838e+06
+track_group,power_mw,46.8017
+track_group,setup_slack_ns,0.0763
+track_group,synth_cells,37168
+track_group,timed_endpoints,20186
+track_group,wire_length_um,1.35363e+06

@@ -69,6 +69,23 @@ foreach side {min max} {
     }
   }
   set spread($side) [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+  # per-partition table
+  set groups [dict create]
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    set group [expr {[regexp {^(u_group\d)/} $name -> found] ? $found : "top"}]
+    if {[string match *_CLK $name]} {
+      append group " SRAM"
+    }
+    dict lappend groups $group [get_property $pin arrival_${side}_rise]
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    puts [format "clock_skew: %s %s %-15s %5d sinks  min %.3f  mean %.3f  max %.3f ns" $corner $side $group \
+      [llength $values] [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values]]
+  }
   puts [format "clock_skew: %s %s arrivals at %d sinks: earliest %.3f ns at %s, latest %.3f ns at %s, spread %.3f ns" \
     $corner $side [llength $sinks] {*}$earliest {*}$latest $spread($side)]
 }

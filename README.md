@@ -2,9 +2,9 @@
 
 asfe is the 16-track variable-speed asynchronous sampling front end of a tape channel chip, in IHP SG13G2 at a 140 MHz sample clock. Each track takes one 8-bit ADC sample per cycle and resamples it to the symbol rate with a cubic Farrow interpolator under a timing recovery loop, then emits at most one 10-bit sample per cycle with valid and lock. A rate estimator at the top carries the common rate from the tape velocity through every speed grade, and a preamble search replays captured samples at 16 rate hypotheses. The block is built as one hardened partition (track_group, four tracks, two capture SRAMs) placed four times around a band that holds the top logic and the gain-schedule SRAM.
 
-<img src="doc/images/asfe_final.png" alt="asfe routed, third pass" width="150"> <img src="doc/images/track_group_final.png" alt="track_group routed" width="500">
+<img src="doc/images/asfe_final.png" alt="asfe routed, fourth pass" width="150"> <img src="doc/images/track_group_final.png" alt="track_group routed" width="500">
 
-The design is **not signed off**. The RTL is frozen at commit 0359abe. Both levels are routed to GDS and have had a whole sign-off run: the partition (runs/r011_partition_signoff_rc.rst) passes every check but setup, at -0.239 ns; the top (runs/r014_top_second_signoff.rst) is a dirty pass, with 103 router markers over u_group1 and u_group2, antennas not repaired and setup -1.278 ns.
+The design is **not signed off**. The RTL was frozen at commit 0359abe; after freeze three timing rewrites went into the partition (commits 22c86ba and d4f2fe0), each proven equal to the frozen RTL. PARTITION_VERDICT The top's third sign-off (runs/r019_top_signoff_3.rst, on the partition of runs/r016) fails: setup -0.710 ns on the search acceptance path, 44 router markers over u_group1 with one LVS short and 71 antenna nets, clock-pin slew on 30 ADC port registers, and two AHB read-data registers 2 to 4% over their capacitance limit. `make signoff`, the release command, has not yet run whole from a clean checkout.
 
 ## Targets and results
 
@@ -12,39 +12,40 @@ Figures come from the run named beside them. Runs are recorded in runs/, each wi
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample clock | 7.14 ns at the slow corner, 5% OCV | track_group sign-off: setup -0.239 ns (func and bist, 48 endpoints), +11.269 ns (shift), hold +0.036 ns in every mode; asfe sign-off: setup -1.278 ns (func and bist, 8 endpoints), -1.199 ns (shift, scan_in[10] to the falling-edge tdo register), hold -0.019 ns (fast) and -0.090 ns (shift, fast; scan_in[8] to adc_q[96]); flat over both levels: the same setup and hold in func and bist, shift setup -1.199 ns and hold -0.136 ns at the slow corner | r011, r014 |
+| sample clock | 7.14 ns at the slow corner, 5% OCV | track_group sign-off: setup +0.076 ns (func and bist), +11.402 ns (shift), hold +0.020 ns in every mode; asfe sign-off: setup -0.710 ns (func and bist, 23 endpoints), shift passes, hold -0.003 ns (fast, every mode); flat over both levels: setup -0.784 ns slow in func and bist, +6.418 ns in shift, hold -0.003 ns fast | r016, r019 (flow 920b212) |
 | setup and hold uncertainty | 0.2 ns, 50 ps | in every SDC | constraints/ |
-| port budgets | ADC 2.9 ns, detector 3.2 ns, velocity 3.6 ns, AHB 6.7 ns | in the SDCs; signoff --early passes sdc and constrained | CI |
-| partition utilization | 53% | 54.4% on the routed database (cells and macros over the core, fill left out) | r011, check-floorplan-final-track_group |
-| channels between partitions | at most 40 um | 37.80 um | r013, check-floorplan-final-asfe |
-| sample-clock skew | 0.7 ns across both levels | flat over every register and SRAM clock pin: 0.913 ns slow (over), 0.690 ns typical, 0.548 ns fast; partition registers 0.359 ns | r014, r011 |
-| static IR drop | 2% per rail at 1.25 x virus power (top 1.2%, partition 0.4% at virus power) | summed over both levels at 1.25 x virus power: 0.346% (VDD), 0.318% (VSS); partition 0.122% at 45.8 mW, top 0.155% and 0.151% at 225.3 mW | r011, r014 |
-| latency, ADC to output | at most 11 cycles | 10 cycles by design | doc/plan.rst |
-| timing loop | at most 12 cycles | 9 cycles by design | doc/plan.rst |
-| throughput (virus) | at least 14.35 outputs per cycle | 14.4 | bench workload, r011 |
-| mutants (partition) | 26 of 30, 14 of 20 | 93.3%, 90% | r011 |
-| coverage (partition) | 90% of lines and branches | 99.4%, 98.5% | r011 |
-| cells | track_group 36,000, asfe 26,000 | 35,942 partition cells after synthesis | r009 |
+| port budgets | ADC 2.9 ns, detector 3.2 ns, velocity 3.6 ns, AHB 6.7 ns | in the SDCs; signoff passes sdc and constrained at both levels | r016, r019 |
+| partition utilization | 53% | 55.4% on the routed database (cells and macros over the core, fill left out) | r016, floorplan check |
+| channels between partitions | at most 40 um | 37.80 um | r019, floorplan check |
+| sample-clock skew | 0.7 ns across both levels | flat over 9,740 register and SRAM clock pins: 0.761 ns slow (over), 0.463 ns typical, 0.306 ns fast; partition registers 0.385 ns | r019 |
+| static IR drop | 2% per rail at 1.25 x virus power (top 1.2%, partition 0.4% at virus power) | summed over both levels at 1.25 x virus power: 0.289% (VDD), 0.303% (VSS); partition 0.098% and 0.114% at 46.8 mW, top 0.133% and 0.129% at 228.9 mW | r016, r019 |
+| latency, ADC to output | at most 11 cycles | 10 cycles, seen by the bench | r019 (bench figures) |
+| timing loop | at most 12 cycles | 9 cycles; the bench's loop steps land where the 9-cycle model puts them | r019 (bench figures) |
+| throughput (virus) | at least 14.35 outputs per cycle | 14.40 | r016, r019 |
+| mutants | 85% of 30, 70% of 20 | partition 93.3% and 90%; top 96.7% and 100% on the rerun of r019 | r016, r019 |
+| coverage | 90% of lines and branches | partition 99.4% and 98.5% | r016 |
+| die area | track_group 1,067,000 um2, asfe 5,410,000 um2 | 1,066,541 um2 and 5,409,670 um2 | r016, r019 |
+| cells | track_group 36,000, asfe 26,000 | 37,168 partition cells after synthesis | r015 |
 
 ## Status
 
 Closed:
-- Specification (doc/plan.rst), interface (doc/interface.rst) and the review table (doc/design_review.rst).
-- Bit-exact reference model (model/) and generated test cases (tests/cases/).
-- RTL of both levels at full size, frozen at commit 0359abe. After freeze an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
-- The twelve-run bench checks search results bit for bit against the specification's arithmetic, and the partition's mutant draw passes both bars.
-- The partition from RTL to GDS with views per corner, each written in a session of its own, and a timing ECO stage on the routed database. The flow reads parasitics as sign-off does (LEF cut resistances, capacitance scaled per corner), and its own extraction now reads the setup figure sign-off reads. Its whole sign-off run passes DRC, LVS, antennas, routing, IR, power, clocks, crossings, equivalence, electrical, bench, gate simulation, coverage and mutants (runs/r011_partition_signoff_rc.rst).
-- Both levels have had a whole `signoff run`, and every miss is in signoff/pending.
-- Own checks on both levels' sign-off netlists: scan shift through all eight chains of the partition and all eleven of the top, the four-state reset check at both levels, IR summed over both levels per rail (0.346% and 0.318% against 2%). Flat timing and flat skew across both levels run and report (figures above); both now fail when a loaded net has no parasitics.
+- Specification (doc/plan.rst), interface (doc/interface.rst), review table (doc/design_review.rst) and integration notes (doc/integration.rst).
+- Bit-exact reference model (model/) and generated test cases (tests/cases/). The twelve-run bench checks search results bit for bit and now catches every listed surviving mutant except five that no port can tell apart (see Open).
+- Partition timing: the gain select, the slicer error magnitude and the status sum were rewritten for depth (runs/r015), and sign-off setup is +0.076 ns at the slow corner (runs/r016). The rewrites are proven equal to the frozen RTL (make check-rewrite-equivalence).
+- Partition band pins on free TopMetal1 tracks, 216 free for 150 pins (doc/plan.rst, Band pin plan), checked by the floorplan check.
+- Top: the falling-edge tdo register sits inside chain 10 (shift setup passes), the TAP stays in the band (its clock slew passes), scan_in port buffers sit at their pins (electrical slew passes), the clock is balanced both ways at global route, and router markers fell from 107 to 44. The top's DRC is clean.
+- Own checks on the sign-off data of both levels (runs/r019): scan shift through every chain at both levels, four-state reset at both levels, BIST on the final netlists from both starts, summed IR, bench figures, floorplan and taps. Each own check has been seen to reject a bad input.
+- Hand-off views: `make handoff` builds GDS, abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode and a manifest for each level; the partition's LEF and Liberty are read back against its layout and flat timing.
 
 Open:
-- Partition, in signoff/pending: setup -0.239 ns at the slow corner on 48 endpoints, from the configuration registers gain_ki and slicer_level into the loop filters and lock detectors (43 to 44 logic levels of area-mode synthesis). Flow settings and sizing on the routed database have not closed them; a faster synthesis of those adders, or a pipeline stage with its reason from this report, needs a rebuild from synthesis.
-- Top, in signoff/pending (runs/r014_top_second_signoff.rst): 107 router markers and 27 shorts over u_group1 and u_group2, and the LVS short they make; 78 nets over the antenna ratio (the route stage repairs antennas only on a route without markers); setup -1.278 ns in func and bist from the sample registers' search threshold into the rate estimator; in shift, scan_in[10] reaches the falling-edge tdo register at the head of chain 10 at the half period the port budget gives (-1.199 ns), so that register belongs inside the chain; hold -0.019 ns (fast) and -0.090 ns (shift); clock-pin slew of the TAP registers 381 ps at the typical corner against 150 ps; two scan_in port buffers 4% over their slew limit. DRC passes.
-- The flat skew is 0.913 ns at the slow corner against 0.7 ns: u_group3's registers are clocked early and u_group0's late. The clock rebalance at the top's global route only removes delay from late partitions.
-- Next for the top (runs/r013_top_back_end_3.rst): spread the partition's band-facing pins over its width on free TopMetal1 tracks, so that the nets of u_group0 and u_group3 drop straight over their neighbours; rebalance the partition clocks both ways.
-- The cell estimates are not met: the partition synthesizes to 35,942 cells against the first estimate of 18,000 (runs/r001_first_synthesis.rst).
-- Surviving mutants, each waiting for a better test (both draws still pass their bars): in the partition's draw of runs/r011, bist_compare.sv:27 (u_bist.clear stuck at 0), track_group.sv:64 (cfg_wdata never reset) and search_lane.sv:91 (clear stuck at 0 in pattern_phase); in the top's draw of runs/r014, mbist_controller.sv:118 (start_edge stuck at 1 in bist_clear) and search_lane.sv:91 in u_group3.
-- The partition's global-route script still carries its own copy of the capture-buffer pin buffering that flow/common/macro_pin_buffers.tcl now holds for the top; it moves over with the next partition rebuild.
+PARTITION_OPEN- Top setup -0.710 ns: two single-size o21ai_1 gates in the estimator's search acceptance drive over 100 fF of wire each (runs/r018). A tighter slew limit in the top's flow is the next attempt.
+- Top routing: 44 markers, 10 shorts and one LVS short over u_group1, on five band nets whose repeaters were legalized into the margin beside it; antennas are repaired only on a route without markers (71 nets).
+- Top hold -0.003 ns at the fast corner (one synchronizer output into a scan data pin); clock-pin slew 213 ps on 30 ADC port registers; u_ahb_slave/hrdata[15] and [14] drive 312.6 and 306 fF against 300 fF.
+- Flat sample-clock skew 0.761 ns at the slow corner against 0.7 ns: the earliest top registers (east margin) against the partitions' capture-buffer clock pins (runs/r019, table by group).
+- Surviving mutants judged equivalent at the ports: the partition's cfg_wdata without reset (every use waits for cfg_we, which has its reset), pattern_phase not cleared in a search lane (the metric is unchanged under the pattern's quarter-period shifts), and bist_compare's clear stuck at 0 and macro_wen stuck at 1 (no read mismatches with a working memory model).
+- The cell estimates are not met: 37,168 partition cells after synthesis against 18,000 (runs/r001, r015).
+- `make signoff` has not run whole from a clean checkout; the figures above come from the stage-by-stage runs named.
 
 ## Tools
 
@@ -59,7 +60,15 @@ The project needs these tools on the machine:
 make ci
 ```
 
-This runs scripts/ci.sh: the lock and the function checks of both levels (design, bench, mutants and coverage) through `signoff run --only`, the model's own test, the partition flow from synthesis through placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels. It takes about 30 minutes on 15 cores.
+This runs scripts/ci.sh: the lock and the function checks of both levels (design, bench, mutants and coverage) through `signoff run --only`, the model's own test, the partition flow from synthesis through placement with the floorplan check, the top's synthesis, and `signoff run --early` on both levels. It takes about 35 minutes on 15 cores.
+
+## Release command
+
+```
+make signoff
+```
+
+This runs scripts/release.sh: the partition from synthesis to GDS with its ECO stage and views, the top from synthesis to GDS on a copy of those views, `signoff run` on signoff/track_group.toml and on signoff/asfe.toml with the build folders it made, then every own check (floorplan and taps at both levels, flat timing in every mode at slow, typical and fast, flat skew, summed IR per rail, scan shift at both levels, four-state reset at both levels, BIST on the final netlists, bench figures) and the hand-off views with their readback. It stops on nothing and ends with one PASS or FAIL line per level and per check in build/release/summary.txt. Thread counts are pinned in the makefiles (six for the partition and the top's back end, four for the top's front end, eight for each sign-off run). From the stage times of this pass it should take about four and a half hours: one hour for the partition, one and a quarter for the top, about fifty minutes for each sign-off run and half an hour for the checks. It has not yet run whole.
 
 `make final-track_group` takes the partition on to GDS, and `signoff run signoff/track_group.toml` is its whole sign-off run. The top's sign-off names its build folders in [vars]: `signoff run signoff/asfe.toml -D top_build=... -D partition_build=... -D partition_views=... -D partition_signoff=...`.
 
@@ -78,5 +87,9 @@ This runs scripts/ci.sh: the lock and the function checks of both levels (design
 | `make check-scan-shift-track_group`, `make check-scan-shift-asfe` | scan shift through every chain of a level's stitched netlist |
 | `make check-reset-xcheck-track_group`, `make check-reset-xcheck-asfe` | four-state reset check in Icarus |
 | `make check-flat-timing`, `make check-clock-skew`, `make check-ir-total` | flat timing (one corner per session), flat sample-clock skew and summed IR over both levels' sign-off runs, found under SIGNOFF_RUN/asfe and SIGNOFF_RUN/track_group |
+| `make check-bist-final`, `make check-bench-figures` | BIST on the final netlists from both starts; latency, loop steps and throughput from the sign-off bench logs |
+| `make check-rewrite-equivalence` | the partition's timing rewrites proven equal to the frozen RTL |
+| `make handoff`, `make check-handoff-views` | hand-off folders per level under build/handoff/, and the partition's LEF and Liberty read back |
+| `make check-bad-...` | each own check run on a bad input, which it must reject |
 
 build/ holds every result and is never committed. Each stage reruns when the content of its inputs changes.
