@@ -105,3 +105,8 @@ Diagnosis and next
 - Routing, LVS and antennas: five band nets with repeaters legalized beside u_group1; with no markers the route stage would also repair the antennas.
 - Skew: delay the early east-margin port registers or raise the top register trunk by about 0.1 ns, and account for the capture-buffer clock pins, which the top's balance does not see.
 - Hold -0.003 ns: one synchronizer output into a scan data pin; the hold margin of 0.10 ns at global route did not survive extraction on this path.
+
+Rerun of rtl and mutants
+------------------------
+
+`signoff run signoff/asfe.toml -j 4 --only lock,design,rtl,bench,mutants` on the same layout, with the design list of commit 11bc527: bench 17 of 17 and rtl 6 of 6 pass; mutants 29 of 30 (96.7%) and 20 of 20 in control logic (100%). The one survivor is the search lane's pattern_phase not cleared, in u_group3, which is equivalent at the ports: the lane's sums are cleared, so the pattern starts at a constant offset within a pass, which only rotates the pair of sums by quarter periods and leaves the metric |C| + |Q| and the index unchanged.

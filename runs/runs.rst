@@ -266,3 +266,23 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - DRC clean; 44 router markers, 10 shorts, 1 LVS short
      - 226,129 um2 of cells
      - r019_top_signoff_3.rst
+   * - partition sign-off 4, build 2 with the capacitance ECO
+     - track_group
+     - sign-off, SIGNOFF PASS
+     - +0.1755
+     - 0
+     - +0.0198
+     - n/a
+     - DRC clean
+     - 55.4%
+     - r017_partition_cap_eco.rst
+   * - top back end 5 (asfe_t3), slew limit 0.6 ns, long wires 2000 um
+     - asfe
+     - finished
+     - -0.040
+     - -0.074
+     - +0.003
+     - 85 at partitions, 49 elsewhere
+     - 57 router markers
+     - 245,768 um2 of cells
+     - r020_top_back_end_5.rst

@@ -14,15 +14,15 @@ asfe,synth_cells,7754
 asfe,timed_endpoints,14313
 asfe,wire_length_um,1.38162e+06
 track_group,bench_output_samples_per_cycle,14.4
-track_group,cell_area_um2,482164
+track_group,cell_area_um2,482166
 track_group,core_area_um2,1.04858e+06
 track_group,die_area_um2,1.06654e+06
 track_group,excepted_endpoints,0
 track_group,exceptions,5
 track_group,hold_slack_ns,0.019773
 track_group,period_ns,7.14
-track_group,power_mw,46.8017
-track_group,setup_slack_ns,0.0763
+track_group,power_mw,46.8018
+track_group,setup_slack_ns,0.175527
 track_group,synth_cells,37168
 track_group,timed_endpoints,20186
-track_group,wire_length_um,1.35363e+06
+track_group,wire_length_um,1.35364e+06

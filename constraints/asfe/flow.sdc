@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
+# A tighter slew limit than the kit's 2.5 ns makes design repair buffer long nets from single-size
+# gates: in runs/r018 two o21ai_1 in the search acceptance drove over 100 fF each at 1.4 to 1.9 ns,
+# and with this limit the finished top read -0.040 ns in place of -0.710 ns (runs/r020).
+set_max_transition 0.6 [current_design]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -18,7 +18,7 @@ set sram_strap_pitch 22.48
 set place_density 0.55
 set band_modules {u_rate_estimator/* u_sample_registers/* u_gain_schedule/* u_mbist_controller/* u_jtag_tap/*
   u_sync_bist_* u_reset_band/*}
-set max_wire_length 1400.0   ;# above the 1388 um that RSZ-0065 gives for the repair buffer
+set max_wire_length 2000.0   ;# the band's broadcast nets (about 1,600 um) get no repeater beside a partition
 set setup_margin 0.0
 
 # EARLY IR

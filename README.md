@@ -4,7 +4,7 @@ asfe is the 16-track variable-speed asynchronous sampling front end of a tape ch
 
 <img src="doc/images/asfe_final.png" alt="asfe routed, fourth pass" width="150"> <img src="doc/images/track_group_final.png" alt="track_group routed" width="500">
 
-The design is **not signed off**. The RTL was frozen at commit 0359abe; after freeze three timing rewrites went into the partition (commits 22c86ba and d4f2fe0), each proven equal to the frozen RTL. PARTITION_VERDICT The top's third sign-off (runs/r019_top_signoff_3.rst, on the partition of runs/r016) fails: setup -0.710 ns on the search acceptance path, 44 router markers over u_group1 with one LVS short and 71 antenna nets, clock-pin slew on 30 ADC port registers, and two AHB read-data registers 2 to 4% over their capacitance limit. `make signoff`, the release command, has not yet run whole from a clean checkout.
+The design is **not signed off**. The RTL was frozen at commit 0359abe; after freeze three timing rewrites went into the partition (commits 22c86ba and d4f2fe0), each proven equal to the frozen RTL. The partition is signed off: its fourth sign-off run gives SIGNOFF PASS, with setup +0.176 ns at the slow corner (runs/r017_partition_cap_eco.rst). The top's third sign-off (runs/r019_top_signoff_3.rst, on the partition of runs/r016) fails: setup -0.710 ns on the search acceptance path, 44 router markers over u_group1 with one LVS short and 71 antenna nets, clock-pin slew on 30 ADC port registers, and two AHB read-data registers 2 to 4% over their capacitance limit. `make signoff`, the release command, has not yet run whole from a clean checkout.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Figures come from the run named beside them. Runs are recorded in runs/, each wi
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample clock | 7.14 ns at the slow corner, 5% OCV | track_group sign-off: setup +0.076 ns (func and bist), +11.402 ns (shift), hold +0.020 ns in every mode; asfe sign-off: setup -0.710 ns (func and bist, 23 endpoints), shift passes, hold -0.003 ns (fast, every mode); flat over both levels: setup -0.784 ns slow in func and bist, +6.418 ns in shift, hold -0.003 ns fast | r016, r019 (flow 920b212) |
+| sample clock | 7.14 ns at the slow corner, 5% OCV | track_group sign-off: setup +0.176 ns (func and bist), hold +0.020 ns in every mode (r017; +0.076 ns on the partition the top used, r016); asfe sign-off: setup -0.710 ns (func and bist, 23 endpoints), shift passes, hold -0.003 ns (fast, every mode); flat over both levels: setup -0.784 ns slow in func and bist, +6.418 ns in shift, hold -0.003 ns fast | r017, r016, r019 (flow 920b212) |
 | setup and hold uncertainty | 0.2 ns, 50 ps | in every SDC | constraints/ |
 | port budgets | ADC 2.9 ns, detector 3.2 ns, velocity 3.6 ns, AHB 6.7 ns | in the SDCs; signoff passes sdc and constrained at both levels | r016, r019 |
 | partition utilization | 53% | 55.4% on the routed database (cells and macros over the core, fill left out) | r016, floorplan check |
@@ -32,14 +32,15 @@ Figures come from the run named beside them. Runs are recorded in runs/, each wi
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst), review table (doc/design_review.rst) and integration notes (doc/integration.rst).
 - Bit-exact reference model (model/) and generated test cases (tests/cases/). The twelve-run bench checks search results bit for bit and now catches every listed surviving mutant except five that no port can tell apart (see Open).
-- Partition timing: the gain select, the slicer error magnitude and the status sum were rewritten for depth (runs/r015), and sign-off setup is +0.076 ns at the slow corner (runs/r016). The rewrites are proven equal to the frozen RTL (make check-rewrite-equivalence).
+- The partition is signed off (SIGNOFF PASS, runs/r017_partition_cap_eco.rst). Its gain select, slicer error magnitude and status sum were rewritten for depth (runs/r015), taking sign-off setup from -0.239 ns to +0.076 ns (runs/r016), and the ECO stage now resizes drivers over their capacitance limit (+0.176 ns). The rewrites are proven equal to the frozen RTL (make check-rewrite-equivalence).
 - Partition band pins on free TopMetal1 tracks, 216 free for 150 pins (doc/plan.rst, Band pin plan), checked by the floorplan check.
 - Top: the falling-edge tdo register sits inside chain 10 (shift setup passes), the TAP stays in the band (its clock slew passes), scan_in port buffers sit at their pins (electrical slew passes), the clock is balanced both ways at global route, and router markers fell from 107 to 44. The top's DRC is clean.
 - Own checks on the sign-off data of both levels (runs/r019): scan shift through every chain at both levels, four-state reset at both levels, BIST on the final netlists from both starts, summed IR, bench figures, floorplan and taps. Each own check has been seen to reject a bad input.
 - Hand-off views: `make handoff` builds GDS, abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode and a manifest for each level; the partition's LEF and Liberty are read back against its layout and flat timing.
 
 Open:
-PARTITION_OPEN- Top setup -0.710 ns: two single-size o21ai_1 gates in the estimator's search acceptance drive over 100 fF of wire each (runs/r018). A tighter slew limit in the top's flow is the next attempt.
+- The top of this pass was built on the partition before its last ECO (runs/r016, one capacitance pin over), so the top's sign-off reads that run and its levels check is open.
+- Top setup -0.710 ns in sign-off: two single-size o21ai_1 gates in the estimator's search acceptance drive over 100 fF of wire each (runs/r018). With a 0.6 ns slew limit in the top's flow, now committed, the next build read -0.040 ns on its own extraction, with 57 router markers (runs/r020); it has had no sign-off run.
 - Top routing: 44 markers, 10 shorts and one LVS short over u_group1, on five band nets whose repeaters were legalized into the margin beside it; antennas are repaired only on a route without markers (71 nets).
 - Top hold -0.003 ns at the fast corner (one synchronizer output into a scan data pin); clock-pin slew 213 ps on 30 ADC port registers; u_ahb_slave/hrdata[15] and [14] drive 312.6 and 306 fF against 300 fF.
 - Flat sample-clock skew 0.761 ns at the slow corner against 0.7 ns: the earliest top registers (east margin) against the partitions' capture-buffer clock pins (runs/r019, table by group).
