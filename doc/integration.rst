@@ -647,4 +647,4 @@ The design is not signed off. The top's third sign-off run failed on electrical,
 
 No run has yet closed the top's setup, routing, antenna, hold, clock-slew or capacitance misses, or the flat skew at the slow corner. The next attempts are a tighter slew limit for the top's flow, band nets kept free of repeaters beside a partition, and a clock balance that sees the partitions' capture-buffer clock pins.
 
-Two further items do not change the interface. The partition synthesizes to 37,168 cells against a first estimate of 18,000 (runs/r015_partition_timing_rewrite.rst), which the die size already reflects. Five mutants survive in the two draws, each judged equivalent at the ports: the partition's cfg_wdata without reset, a search lane's pattern_phase not cleared (in both draws), and the BIST comparator's clear stuck at 0 and macro_wen stuck at 1.
+Two further items do not change the interface. The partition synthesizes to 37,168 cells against a first estimate of 18,000 (runs/r015_partition_timing_rewrite.rst), which the die size already reflects. Mutants survive in the two draws, which both pass their bars: the partition's cfg_wdata without reset and a search lane's pattern_phase not cleared (in both draws) are judged equivalent at the ports, and the BIST comparator's clear stuck at 0 and macro_wen stuck at 1 show only with a faulty memory, which the bench does not model.

@@ -31,7 +31,7 @@ Figures come from the run named beside them. Runs are recorded in runs/, each wi
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst), review table (doc/design_review.rst) and integration notes (doc/integration.rst).
-- Bit-exact reference model (model/) and generated test cases (tests/cases/). The twelve-run bench checks search results bit for bit and now catches every listed surviving mutant except five that no port can tell apart (see Open).
+- Bit-exact reference model (model/) and generated test cases (tests/cases/). The twelve-run bench checks search results bit for bit and now catches every listed surviving mutant but four (see Open).
 - The partition is signed off (SIGNOFF PASS, runs/r017_partition_cap_eco.rst). Its gain select, slicer error magnitude and status sum were rewritten for depth (runs/r015), taking sign-off setup from -0.239 ns to +0.076 ns (runs/r016), and the ECO stage now resizes drivers over their capacitance limit (+0.176 ns). The rewrites are proven equal to the frozen RTL (make check-rewrite-equivalence).
 - Partition band pins on free TopMetal1 tracks, 216 free for 150 pins (doc/plan.rst, Band pin plan), checked by the floorplan check.
 - Top: the falling-edge tdo register sits inside chain 10 (shift setup passes), the TAP stays in the band (its clock slew passes), scan_in port buffers sit at their pins (electrical slew passes), the clock is balanced both ways at global route, and router markers fell from 107 to 44. The top's DRC is clean.
@@ -44,7 +44,7 @@ Open:
 - Top routing: 44 markers, 10 shorts and one LVS short over u_group1, on five band nets whose repeaters were legalized into the margin beside it; antennas are repaired only on a route without markers (71 nets).
 - Top hold -0.003 ns at the fast corner (one synchronizer output into a scan data pin); clock-pin slew 213 ps on 30 ADC port registers; u_ahb_slave/hrdata[15] and [14] drive 312.6 and 306 fF against 300 fF.
 - Flat sample-clock skew 0.761 ns at the slow corner against 0.7 ns: the earliest top registers (east margin) against the partitions' capture-buffer clock pins (runs/r019, table by group).
-- Surviving mutants judged equivalent at the ports: the partition's cfg_wdata without reset (every use waits for cfg_we, which has its reset), pattern_phase not cleared in a search lane (the metric is unchanged under the pattern's quarter-period shifts), and bist_compare's clear stuck at 0 and macro_wen stuck at 1 (no read mismatches with a working memory model).
+- Surviving mutants, both draws above their bars: two judged equivalent at the ports, the partition's cfg_wdata without reset (every use waits for cfg_we, which has its reset) and pattern_phase not cleared in a search lane (the metric is unchanged under the pattern's quarter-period shifts); and two that the bench cannot show, bist_compare's clear stuck at 0 and macro_wen stuck at 1, since with a working memory model no read ever mismatches and the bench does not inject memory faults (BIST on the final netlists does, with a stuck read-data bit, and sees the fail flag).
 - The cell estimates are not met: 37,168 partition cells after synthesis against 18,000 (runs/r001, r015).
 - `make signoff` has not run whole from a clean checkout; the figures above come from the stage-by-stage runs named.
 
