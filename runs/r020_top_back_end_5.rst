@@ -37,3 +37,5 @@ This build reached GDS but has had no sign-off run; the figures are the flow's.
      - 245,768 um2
 
 The search acceptance path no longer limits setup. The remaining markers still sit over u_group1 near its east edge, on nets from the band to repeaters at x = 1517 um beside u_group1 (for example net1613, net1595 and u_rate_estimator/net1448, each with a repeater at y = 2,300 to 2,500 um): the slew limit now buffers the band's long nets to the north edge, and those repeaters land in the margin beside u_group1, so their nets cross the partition's edge stripes sideways. The next step is to keep such repeaters out of the margins beside a partition (in the band or the channels) or to route those nets over the partition on TopMetal1.
+
+A sign-off run on this build was started (`signoff run signoff/asfe.toml -j 6 -D top_build=build/t3_build/asfe_t3 -D partition_build=build/tg_v2 -D partition_views=build/t3_build/asfe_t3/views -D partition_signoff=build/signoff/track_group`, not recorded) and had not ended when this record was written. Of the checks it had reported: setup -0.0397 ns at the slow corner in func and bist on 3 endpoints (0.074 ns in all, the gain-schedule SRAM's A_DOUT[10] into u_gain_schedule/rdata[10]); hold passes in every mode; electrical passes, the AHB read-data capacitance included; routing 47 TopMetal1 and 16 Metal5 rule markers with 16 shorts, all over u_group1; LVS one short through them (u_group0's scan_in[7]); 60 antenna nets; DRC, crossings, placement, rtl and IR pass. The checks that had not reported are not counted here.
