@@ -40,7 +40,7 @@ Closed:
 
 Open:
 - The top of this pass was built on the partition before its last ECO (runs/r016, one capacitance pin over), so the top's sign-off reads that run and its levels check is open.
-- Top setup -0.710 ns in sign-off: two single-size o21ai_1 gates in the estimator's search acceptance drive over 100 fF of wire each (runs/r018). With a 0.6 ns slew limit in the top's flow, now committed, the next build read -0.040 ns on its own extraction, with 57 router markers (runs/r020); it has had no sign-off run.
+- Top setup -0.710 ns in sign-off: two single-size o21ai_1 gates in the estimator's search acceptance drive over 100 fF of wire each (runs/r018). With a 0.6 ns slew limit in the top's flow, now committed, the next build read -0.040 ns on its own extraction, with 57 router markers (runs/r020). Its sign-off run had not ended at this stop; before then it reported setup -0.040 ns, hold and electrical passing, and 63 routing markers over u_group1.
 - Top routing: 44 markers, 10 shorts and one LVS short over u_group1, on five band nets whose repeaters were legalized into the margin beside it; antennas are repaired only on a route without markers (71 nets).
 - Top hold -0.003 ns at the fast corner (one synchronizer output into a scan data pin); clock-pin slew 213 ps on 30 ADC port registers; u_ahb_slave/hrdata[15] and [14] drive 312.6 and 306 fF against 300 fF.
 - Flat sample-clock skew 0.761 ns at the slow corner against 0.7 ns: the earliest top registers (east margin) against the partitions' capture-buffer clock pins (runs/r019, table by group).
