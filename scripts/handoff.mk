@@ -150,3 +150,21 @@ check-bad-handoff-views:
 	$(call expect_failure,handoff_views_liberty,FAIL: clk_to_out det_valid.0. rise slow,\
 	  HANDOFF_CHECK_CORNERS=slow scripts/handoff/check_views.sh $(CHECKS)/bad/handoff_views_liberty $(HANDOFF_TG) \
 	  $(HANDOFF_PARTITION_SIGNOFF)/layout/final.odb $(HANDOFF_TG)/track_group.lef $(CHECKS)/bad/handoff_liberty)
+
+# IR MAPS
+# One picture per level and rail from the sign-off runs' drop per cell terminal, for doc/images.
+# IR_MAP_LABEL names the run that made them and goes into each title.
+PYTHON_EXE ?= python3
+IR_MAP_OUT ?= doc/images
+IR_MAP_LABEL ?=
+IR_MAP_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+.PHONY: ir-maps
+ir-maps:
+	for rail in VDD VSS; do \
+	  $(PYTHON_EXE) scripts/ir_map.py track_group $$rail $(HANDOFF_PARTITION_SIGNOFF) $(HANDOFF_PARTITION_BUILD)/final.def \
+	    signoff/track_group.toml $(IR_MAP_OUT)/ir_track_group_$$rail.png --lef $(IR_MAP_SRAM_LEF) \
+	    --label "$(IR_MAP_LABEL)" || exit 1; \
+	  $(PYTHON_EXE) scripts/ir_map.py asfe $$rail $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_TOP_BUILD)/final.def signoff/asfe.toml \
+	    $(IR_MAP_OUT)/ir_asfe_$$rail.png --lef $(IR_MAP_SRAM_LEF) $(HANDOFF_TOP_BUILD)/views/track_group.lef --bin 12 \
+	    --label "$(IR_MAP_LABEL)" || exit 1; \
+	done

@@ -17,7 +17,7 @@ ASFE_GDS := $(ASFE_PLATFORM)/gds/sg13g2_stdcell.gds $(ASFE_SRAM)/gds/RM_IHPSG13_
 # The memory's stream leaves some bit-cell kit cells empty, as the platform allows.
 ASFE_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-ASFE_BACKEND_GOALS := stitch-asfe cts-asfe global-route-asfe route-asfe final-asfe skew-asfe check-floorplan-final-asfe
+ASFE_BACKEND_GOALS := stitch-asfe cts-asfe global-route-asfe route-asfe eco-asfe final-asfe skew-asfe check-floorplan-final-asfe
 .PHONY: views-asfe $(ASFE_BACKEND_GOALS) clean-backend-asfe
 
 ifneq ($(filter $(ASFE_BACKEND_GOALS),$(MAKECMDGOALS)),)
@@ -30,6 +30,7 @@ stitch-asfe: $(ASFE_BUILD)/7_stitch.odb
 cts-asfe: $(ASFE_BUILD)/8_cts.odb
 global-route-asfe: $(ASFE_BUILD)/9_global_route.odb
 route-asfe: $(ASFE_BUILD)/10_route.odb
+eco-asfe: $(ASFE_BUILD)/11_eco.odb
 final-asfe: $(ASFE_BUILD)/final.odb $(ASFE_BUILD)/final.gds $(ASFE_BUILD)/asfe_final.png
 
 # PARTITION VIEWS
@@ -43,7 +44,7 @@ views-asfe:
 	cmp -s $(ASFE_PARTITION)/final_summary.txt $(ASFE_SNAPSHOT)/final_summary.txt || \
 	  cp $(ASFE_PARTITION)/final_summary.txt $(ASFE_SNAPSHOT)/
 
-$(addprefix $(ASFE_BUILD)/stamps/,7_stitch 8_cts 9_global_route 10_route final): | $(ASFE_BUILD)/logs
+$(addprefix $(ASFE_BUILD)/stamps/,7_stitch 8_cts 9_global_route 10_route 11_eco final): | $(ASFE_BUILD)/logs
 $(ASFE_BUILD)/logs:
 	mkdir -p $@
 
@@ -70,9 +71,17 @@ $(ASFE_BUILD)/stamps/10_route: $(ASFE_BUILD)/9_global_route.odb FORCE
 $(ASFE_BUILD)/10_route.odb: $(ASFE_BUILD)/stamps/10_route
 	$(ASFE_BACKEND_OPENROAD) -log $(ASFE_BUILD)/logs/10_route.log $(ASFE_FLOW)/route.tcl
 
+# TIMING ECO
+$(ASFE_BUILD)/stamps/11_eco: $(ASFE_BUILD)/10_route.odb FORCE
+	STAMP_SETTINGS="$(ASFE_TOOLS)" $(STAMP) $@ $< $(ASFE_BACKEND) flow/common/signoff_rc.tcl flow/common/eco.tcl \
+	  $(ASFE_FLOW)/eco.tcl
+$(ASFE_BUILD)/11_eco.odb: $(ASFE_BUILD)/stamps/11_eco
+	ECO_STEP=extract $(ASFE_BACKEND_OPENROAD) -log $(ASFE_BUILD)/logs/11_eco_extract.log $(ASFE_FLOW)/eco.tcl
+	ECO_STEP=repair $(ASFE_BACKEND_OPENROAD) -log $(ASFE_BUILD)/logs/11_eco_repair.log $(ASFE_FLOW)/eco.tcl
+
 # FILL, SIGN-OFF INPUTS AND EXTRACTED TIMING
-$(ASFE_BUILD)/stamps/final: $(ASFE_BUILD)/10_route.odb $(ASFE_BUILD)/1_synth.v FORCE
-	STAMP_SETTINGS="$(ASFE_TOOLS)" $(STAMP) $@ $(ASFE_BUILD)/10_route.odb $(ASFE_BUILD)/1_synth.v $(ASFE_BACKEND) \
+$(ASFE_BUILD)/stamps/final: $(ASFE_BUILD)/11_eco.odb $(ASFE_BUILD)/1_synth.v FORCE
+	STAMP_SETTINGS="$(ASFE_TOOLS)" $(STAMP) $@ $(ASFE_BUILD)/11_eco.odb $(ASFE_BUILD)/1_synth.v $(ASFE_BACKEND) \
 	  $(ASFE_FLOW)/finish.tcl
 $(ASFE_BUILD)/final.odb: $(ASFE_BUILD)/stamps/final
 	$(ASFE_BACKEND_OPENROAD) -log $(ASFE_BUILD)/logs/11_final.log $(ASFE_FLOW)/finish.tcl
@@ -129,6 +138,6 @@ skew-asfe: $(ASFE_BUILD)/final.odb
 	exit $$status
 
 clean-backend-asfe:
-	rm -rf $(ASFE_BUILD)/7_* $(ASFE_BUILD)/8_* $(ASFE_BUILD)/9_* $(ASFE_BUILD)/10_* $(ASFE_BUILD)/final* \
+	rm -rf $(ASFE_BUILD)/7_* $(ASFE_BUILD)/8_* $(ASFE_BUILD)/9_* $(ASFE_BUILD)/10_* $(ASFE_BUILD)/11_* $(ASFE_BUILD)/eco $(ASFE_BUILD)/final* \
 	  $(ASFE_BUILD)/synth.v $(ASFE_BUILD)/klayout.lyt $(ASFE_BUILD)/asfe_final.png $(ASFE_BUILD)/skew \
-	  $(addprefix $(ASFE_BUILD)/stamps/,7_stitch 8_cts 9_global_route 10_route final)
+	  $(addprefix $(ASFE_BUILD)/stamps/,7_stitch 8_cts 9_global_route 10_route 11_eco final)

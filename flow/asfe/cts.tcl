@@ -7,11 +7,15 @@ partition_latency
 estimate_parasitics -placement
 
 # CLOCK TREE
-# Sink clustering stays off because its clusters in the long margin columns came out up to 0.3 ns
-# later than the band. The partitions and the SRAM go on the macro tree, where the builder advances
-# each partition pin by the insertion delay that the partition's Liberty gives.
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 100 -buf_list $clock_buffers \
-  -repair_clock_nets
+# The partitions and the SRAM go on the macro tree, where the builder advances each partition pin by
+# the insertion delay that the partition's Liberty gives. Without sink clustering the builder joined
+# registers up to 700 um apart in the margin columns on one leaf net: in back end 5 (runs/r020) a
+# sg13g2_buf_16 drove adc_q[20], [22], [23] and [27] over 0.234 pF of wire, 299 ps of clock-pin slew at
+# the typical corner against sign-off's 150 ps. Clusters of at most 100 um keep the leaves local; the
+# lateness of the margin clusters that once kept clustering off is balanced below.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 100 -buf_list $clock_buffers -repair_clock_nets
+off_partitions
 detailed_placement
 
 set ::clock_tree_built 1
@@ -21,30 +25,45 @@ puts [join [clock_report] \n]
 
 # BALANCE
 # The builder leaves the registers at the far ends of the margins late, and the tree ignores
-# set_clock_latency, so the early leaf buffers get extra buffers in front until every leaf lies within
+# set_clock_latency, so the early register groups get delay buffers in front until every group lies within
 # the tolerance of the latest ones at the slow corner. The partition pins and the SRAM clocks are then
 # delayed to the new mean in the same way.
+# Registers are grouped by the cell that drives their clock pins. With sink clustering some drivers
+# also drive the cluster buffers below them, so the delay goes in front of the group's register pins
+# alone: delayed at the driver's input, a group took its clusters along and the latest leaf moved
+# 0.37 ns later every round (2,702 delay buffers in six rounds on the first try).
 proc leaf_groups {} {
   lassign [::clock_arrival::measure clk_smp] name pins means
   set groups [dict create]
   dict for {pin corners} $pins {
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    dict lappend groups [get_full_name [get_cells -of_objects $driver]] [expr {1e9 * [dict get $corners slow]}]
+    dict lappend groups [get_full_name [get_cells -of_objects $driver]] [list $pin [expr {1e9 * [dict get $corners slow]}]]
   }
-  return [dict map {driver arrivals} $groups {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
+  return [dict map {driver sinks} $groups {
+    set arrivals [lmap sink $sinks {lindex $sink 1}]
+    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lmap sink $sinks {lindex $sink 0}]
+  }]
 }
 
 set buffer_step 0.10
 set leaf_rounds 0
+set first_latest ""
 while {$leaf_rounds < 6} {
   set groups [leaf_groups]
-  set latest [tcl::mathfunc::max {*}[dict values $groups]]
+  set latest [tcl::mathfunc::max {*}[lmap group [dict values $groups] {lindex $group 0}]]
+  if {$first_latest eq ""} {
+    set first_latest $latest
+  } elseif {$latest > $first_latest + $buffer_step} {
+    puts [format "balance stopped: the latest leaf moved from %.3f to %.3f ns" $first_latest $latest]
+    break
+  }
   set target [expr {$latest - $balance_tolerance}]
   set moved 0
-  dict for {driver arrival} $groups {
+  dict for {driver group} $groups {
+    lassign $group arrival sinks
     set count [expr {min(3, int(floor(($target - $arrival) / $buffer_step)))}]
-    if {$count > 0 && [string match sg13g2_buf* [get_property [get_cells $driver] ref_name]]} {
-      delay_pin $driver/A $count leaf
+    if {$count > 0} {
+      delay_pin $sinks $count leaf
       incr moved
     }
   }
@@ -96,6 +115,7 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+off_partitions
 
 # DETAILED PLACEMENT
 detailed_placement

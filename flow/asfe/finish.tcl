@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-load_routed_stage 10_route.odb
+load_routed_stage 11_eco.odb
 set_routing_resources
 
 # FILL

@@ -185,15 +185,14 @@ for {set round 0} {$round < 3} {incr round} {
 # are repaired here too.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-# A repeater that repair drops on a long net over a partition lies up to half a partition from the
-# nearest row, beyond the default displacement limit.
 global_route -start_incremental
 # SRAM PINS
 # In runs/r012 the gain-schedule SRAM's A_DOUT[12] drove 103.6 fF against its 64 fF limit, from inside
 # the macro where repair cannot reach. Its pins with far loads get a buffer each, as in the partition.
 source [file join [file dirname [info script]] ../common/macro_pin_buffers.tcl]
 puts "SRAM pin buffers: [buffer_far_macro_pins RM_IHPSG13_* sg13g2_buf_4 $sram_halo 100.0 sram_pin_buffer]"
-detailed_placement -max_displacement {1000 150}
+off_partitions
+detailed_placement
 partitions_as PAD
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/9_congestion_repair.rpt
 

@@ -166,4 +166,82 @@ proc open_channels {} {
   puts "channel rows joined: $joined"
 }
 
+# CELLS OVER A PARTITION
+# Repair puts its repeaters on a net's Steiner tree, and where the net crosses a partition on TopMetal1
+# that point lies over the partition, which has no rows. Legalized freely, such a repeater went to the
+# nearest free site, up to 500 um away in a margin beside the partition, and its nets then ran sideways
+# over the partition, where the top has no free horizontal layer: those were the router's shorts over
+# u_group1 in runs/r018 and runs/r020 (u_rate_estimator/wire1448, from over u_group1 to x = 1516 um).
+# Each cell whose centre lies over a partition is moved straight north or south to the nearest row
+# outside every partition, keeping its x, ahead of the next legalization. Returns the cells moved.
+proc partition_boxes {} {
+  global partition_halo
+  set halo [ord::microns_to_dbu $partition_halo]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "track_group"} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  if {![llength $boxes]} {
+    error "no partition instance found"
+  }
+  return $boxes
+}
+
+proc overlaps_any {boxes left bottom right top} {
+  foreach box $boxes {
+    lassign $box box_left box_bottom box_right box_top
+    if {$right > $box_left && $left < $box_right && $top > $box_bottom && $bottom < $box_top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc off_partitions {} {
+  set block [ord::get_db_block]
+  set boxes [partition_boxes]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![overlaps_any $boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      lappend rows [list [$box xMin] [$box yMin] [$box xMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    # a cell whose centre lies in a margin is only shifted sideways by the legalizer
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![overlaps_any $boxes $centre_x $centre_y $centre_x $centre_y]} {
+      continue
+    }
+    set x [$box xMin]
+    set y [$box yMin]
+    set best ""
+    foreach row $rows {
+      lassign $row row_left row_y row_right
+      if {$row_left <= $x && $x + [$master getWidth] <= $row_right &&
+          ($best eq "" || abs($row_y - $y) < abs($best - $y))} {
+        set best $row_y
+      }
+    }
+    if {$best eq ""} {
+      error "[$inst getName] lies over a partition with no row at its x"
+    }
+    $inst setLocation $x $best
+    incr moved
+  }
+  puts "cells moved off the partitions: $moved"
+  return $moved
+}
+
 source [file join [file dirname [info script]] settings.tcl]

@@ -19,6 +19,9 @@ set place_density 0.55
 set band_modules {u_rate_estimator/* u_sample_registers/* u_gain_schedule/* u_mbist_controller/* u_jtag_tap/*
   u_sync_bist_* u_reset_band/*}
 set max_wire_length 2000.0   ;# the band's broadcast nets (about 1,600 um) get no repeater beside a partition
+set margin_repeater_span 550.0           ;# um between the repeaters of a north or south port in its margin
+set margin_repeater_cell sg13g2_buf_4
+set clock_ports {clk_smp clk_fab tck}   ;# the clock tree builder buffers these
 set setup_margin 0.0
 
 # EARLY IR

@@ -251,6 +251,7 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
+off_partitions
 
 # DETAILED PLACEMENT
 detailed_placement

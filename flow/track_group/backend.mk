@@ -50,7 +50,7 @@ $(TG)/10_route.odb: $(TG)/stamps/10_route
 
 # TIMING ECO ON THE ROUTED DATABASE: extraction, then repair and incremental routing in a fresh session
 $(TG)/stamps/11_eco: $(TG)/10_route.odb FORCE
-	STAMP_SETTINGS="$(TG_TOOLS)" $(STAMP) $@ $< $(TG_SDC_FILES) $(TG_BACKEND) $(TG_SIGNOFF_RC) $(TG_FLOW)/eco.tcl
+	STAMP_SETTINGS="$(TG_TOOLS)" $(STAMP) $@ $< $(TG_SDC_FILES) $(TG_BACKEND) $(TG_SIGNOFF_RC) flow/common/eco.tcl $(TG_FLOW)/eco.tcl
 $(TG)/11_eco.odb: $(TG)/stamps/11_eco
 	ECO_STEP=extract $(TG_OPENROAD) -log $(TG)/logs/11_eco_extract.log $(TG_FLOW)/eco.tcl
 	ECO_STEP=repair $(TG_OPENROAD) -log $(TG)/logs/11_eco_repair.log $(TG_FLOW)/eco.tcl

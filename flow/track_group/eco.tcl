@@ -1,109 +1,15 @@
-# TIMING ECO ON THE ROUTED DATABASE
-# Two sessions. The first extracts the routed database as sign-off does and writes a SPEF for each
-# corner; its database is not kept, since extraction rewrites the routing in memory. The second loads
-# the routed database afresh with those SPEFs, resizes cells on the paths that miss, legalizes and
-# routes the touched nets again. Nets that the repair leaves alone keep their routing.
-# Only sizing is allowed: buffering needs the global router's trees of the changed nets, which
-# the routed database does not hold whole (RSZ-0074), so paths that need a buffer are left to the
-# repair at global route, which reads the same corner parasitics.
+# TIMING ECO ON THE ROUTED DATABASE (flow/common/eco.tcl), in the session that ECO_STEP names.
 source [file join [file dirname [info script]] backend.tcl]
-source [file join [file dirname [info script]] ../common/signoff_rc.tcl]
+source [file join [file dirname [info script]] ../common/eco.tcl]
 
-# Setup is repaired up to this margin over sign-off's slow corner, for the difference between the
-# estimate of the rerouted nets and their extraction.
-set eco_setup_margin 0.04
-
-proc worst_slacks {} {
-  set line {}
-  foreach {check corner} {max slow min fast} {
-    lappend line [format "%s %s %.3f ns" [expr {$check eq "max" ? "setup" : "hold"}] $corner \
-      [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $check]}]]
-  }
-  return [join $line ", "]
-}
-
+load_routed_stage $build_dir/10_route.odb
 switch $::env(ECO_STEP) {
   extract {
-    load_routed_stage $build_dir/10_route.odb
-    use_signoff_rc {slow fast}
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    file mkdir $build_dir/eco
-    write_spef $build_dir/eco/nominal.spef
-    foreach corner {slow fast} {
-      write_corner_spef $build_dir/eco/nominal.spef $corner $build_dir/eco/$corner.spef
-    }
+    eco_extract
   }
-
   repair {
-    load_routed_stage $build_dir/10_route.odb
     set_routing_resources
-    use_signoff_rc {slow fast}
-    foreach corner {slow fast} {
-      read_spef -corner $corner $build_dir/eco/$corner.spef
-    }
-    puts "eco before: [worst_slacks]"
-
-    # The global router watches every change once a database holds routes. Its incremental mode
-    # reroutes the touched nets at the end.
-    global_route -start_incremental
-
-    # CAPACITANCE
-    # A driver over its capacitance limit on the extracted parasitics takes the next drive strength of
-    # its cell. Repair at global route leaves a 20% margin, and common_spacing[8] still read 301.9 fF
-    # against 300 fF at the slow corner in runs/r016.
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators -no_line_splits
-    set violations [sta::redirect_string_end]
-    set resized 0
-    foreach line [split $violations \n] {
-      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-        continue
-      }
-      set inst [get_cells -of_objects [get_pins $pin_name]]
-      set master [get_property $inst ref_name]
-      if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
-        error "cannot size $master of $pin_name"
-      }
-      set larger [lsort -integer [lmap cell [get_lib_cells */${stem}*] {
-        set size [string range [get_name $cell] [string length $stem] end]
-        expr {[string is integer -strict $size] && $size > $strength ? $size : [continue]}
-      }]]
-      if {![llength $larger]} {
-        error "$master of $pin_name has no larger size"
-      }
-      replace_cell $inst ${stem}[lindex $larger 0]
-      puts "capacitance: [get_full_name $inst] $master -> ${stem}[lindex $larger 0]"
-      incr resized
-    }
-    puts "capacitance: $resized drivers resized"
-
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
-      -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -congestion_report_file $build_dir/11_eco_congestion.rpt
-    puts "eco after, touched nets estimated: [worst_slacks]"
-
-    detailed_route -output_drc $build_dir/11_eco_drc.rpt -verbose 1
-    set rounds 0
-    while {[check_antennas] && $rounds < 3} {
-      repair_antennas -ratio_margin 10
-      detailed_route -output_drc $build_dir/11_eco_drc.rpt -verbose 1
-      incr rounds
-    }
-    check_antennas -report_file $build_dir/11_eco_antennas.txt
-    if {![design_is_routed]} {
-      error "design has unrouted nets after the ECO"
-    }
-    set markers [llength [lsearch -all [split [read [set file [open $build_dir/11_eco_drc.rpt]]] \n] "violation type:*"]]
-    close $file
-    puts "router markers $markers"
-    if {$markers} {
-      error "$markers router markers after the ECO, see 11_eco_drc.rpt"
-    }
-    global_connect
-    check_supplies
-    write_db $build_dir/11_eco.odb
+    eco_repair {global_route -end_incremental -congestion_report_file $build_dir/11_eco_congestion.rpt} \
+      {-verbose 1}
   }
 }

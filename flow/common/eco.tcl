@@ -1,0 +1,118 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Shared by both levels, each of which loads its routed database with its own routing resources.
+# Two sessions. The first extracts the routed database as sign-off does and writes a SPEF for each
+# corner; its database is not kept, since extraction rewrites the routing in memory. The second loads
+# the routed database afresh with those SPEFs, resizes cells on the paths that miss, legalizes and
+# routes the touched nets again. Nets that the repair leaves alone keep their routing.
+# Only sizing is allowed: buffering needs the global router's trees of the changed nets, which
+# the routed database does not hold whole (RSZ-0074), so paths that need a buffer are left to the
+# repair at global route, which reads the same corner parasitics.
+source [file join [file dirname [info script]] signoff_rc.tcl]
+
+# Setup is repaired up to this margin over sign-off's slow corner, for the difference between the
+# estimate of the rerouted nets and their extraction.
+set eco_setup_margin 0.04
+
+proc worst_slacks {} {
+  set line {}
+  foreach {check corner} {max slow min fast} {
+    lappend line [format "%s %s %.3f ns" [expr {$check eq "max" ? "setup" : "hold"}] $corner \
+      [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $check]}]]
+  }
+  return [join $line ", "]
+}
+
+proc router_markers {report} {
+  set file [open $report]
+  set markers [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
+  close $file
+  return $markers
+}
+
+# First session, on the loaded routed database.
+proc eco_extract {} {
+  global build_dir platform_dir
+  use_signoff_rc {slow fast}
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file mkdir $build_dir/eco
+  write_spef $build_dir/eco/nominal.spef
+  foreach corner {slow fast} {
+    write_corner_spef $build_dir/eco/nominal.spef $corner $build_dir/eco/$corner.spef
+  }
+}
+
+# Second session, on the routed database loaded afresh. end_route is the level's command that ends
+# the incremental global route; route_options go to each detailed route.
+proc eco_repair {end_route route_options} {
+  global build_dir eco_setup_margin
+  set markers_before [router_markers $build_dir/10_route_drc.rpt]
+  use_signoff_rc {slow fast}
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco/$corner.spef
+  }
+  puts "eco before: [worst_slacks]"
+
+  # The global router watches every change once a database holds routes. Its incremental mode
+  # reroutes the touched nets at the end.
+  global_route -start_incremental
+
+  # CAPACITANCE
+  # A driver over its capacitance limit on the extracted parasitics takes the next drive strength of
+  # its cell. Repair at global route leaves a 20% margin, and the partition's common_spacing[8] still
+  # read 301.9 fF against 300 fF at the slow corner in runs/r016.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -no_line_splits
+  set violations [sta::redirect_string_end]
+  set resized 0
+  foreach line [split $violations \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set inst [get_cells -of_objects [get_pins $pin_name]]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
+      error "cannot size $master of $pin_name"
+    }
+    set larger [lsort -integer [lmap cell [get_lib_cells */${stem}*] {
+      set size [string range [get_name $cell] [string length $stem] end]
+      expr {[string is integer -strict $size] && $size > $strength ? $size : [continue]}
+    }]]
+    if {![llength $larger]} {
+      error "$master of $pin_name has no larger size"
+    }
+    replace_cell $inst ${stem}[lindex $larger 0]
+    puts "capacitance: [get_full_name $inst] $master -> ${stem}[lindex $larger 0]"
+    incr resized
+  }
+  puts "capacitance: $resized drivers resized"
+
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+  detailed_placement
+  check_placement -verbose
+  uplevel #0 $end_route
+  puts "eco after, touched nets estimated: [worst_slacks]"
+
+  detailed_route -output_drc $build_dir/11_eco_drc.rpt {*}$route_options
+  # Each antenna round ends in a detailed route, so rounds run only on a route without markers.
+  set rounds 0
+  while {[router_markers $build_dir/11_eco_drc.rpt] == 0 && [check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $build_dir/11_eco_drc.rpt {*}$route_options
+    incr rounds
+  }
+  puts "antenna repair rounds: $rounds"
+  check_antennas -report_file $build_dir/11_eco_antennas.txt
+  if {![design_is_routed]} {
+    error "design has unrouted nets after the ECO"
+  }
+  set markers [router_markers $build_dir/11_eco_drc.rpt]
+  puts "router markers $markers (before the ECO $markers_before)"
+  if {$markers > $markers_before} {
+    error "the ECO left $markers router markers against $markers_before before it, see 11_eco_drc.rpt"
+  }
+  global_connect
+  check_supplies
+  write_db $build_dir/11_eco.odb
+}
