@@ -388,6 +388,14 @@ With the first abstract this gave a die of 1579.2 x 3451.14 um, against a first 
 
 The top continues the partition stripes through the band, the channels and the margins, so the vertical mesh is continuous at 328 um of TopMetal1 per rail over the die width. TopMetal2 carries power only: 10 um straps per rail on a 100 um pitch, and one 20 um strap per rail along the north and south edges. The gain-schedule SRAM gets 2 um Metal5 straps on a 22.48 um pitch across its Metal4 supply pins, joined to the band's TopMetal1, with VDDARRAY! tied to VDD. Signals route up to TopMetal1 between the stripes, and over a partition the top's TopMetal1 carries only the nets of the partition beyond and the clock.
 
+Over a partition the top has no horizontal layer: Metal1 to Metal5 are the partition's, and TopMetal1 runs north to south between its stripes. A top net can therefore turn only in the band, in a channel or in a margin, and every net between the north or south edge and the band runs through a margin (architecture, floorplan and grid).
+
+- Margin repeaters. Each net that joins pins in one margin beside a partition (a north or south port, or a port register placed near it) to pins in the band or in one channel gets a chain of sg13g2_buf_4 repeaters in that margin, at most 550 um apart, the last one in the band's or channel's corner. The chains use twelve lanes 4 um apart across the margin's width, and their last repeaters are spread over four rows. The 1,510 um from a north pin to the band take three repeaters. Without them, repair put its repeaters on the straight line over the partitions, and the legalizer moved them into the band's top row and into the margin beside u_group1, up to 500 um sideways; their nets crossed u_group1 sideways and left the router's shorts of back ends 4 and 5 (runs/r018, runs/r020).
+- Cells over a partition. Any cell that repair leaves over a partition (a repeater on a net that crosses it on TopMetal1) is moved straight north or south to the nearest row outside it, keeping its x, before the next legalization.
+- Band logic. The band's modules stay inside the band: after global placement and after each legalization that follows a repair, their cells that lie outside are moved three rows inside the band's nearer edge and legalized again. At the band's north-east corner, where the velocity registers, the rate estimator and the north-east bus meet, 39 rate-estimator cells had been legalized into the margin beside u_group1, and 161 nets climbed the east margin there against about 100 higher up.
+
+A margin is 60 um wide, of which the three TopMetal1 stripes (8.2 um each, with their via stacks down to Metal1) take 24.6 um; the rest gives about 70 Metal2 and 70 Metal4 tracks and four TopMetal1 tracks. The east margin carries the north-east bus (32 read-data bits, two response bits and 17 velocity bits), the port registers' clock, scan, reset and enable nets of u_group0 and u_group1, and the south-edge scan outputs on the other side of the band; the west margin the AHB-Lite inputs and the test inputs.
+
 The chip grid feeds each rail at x = W/6, W/2 and 5W/6 on the north and south edge straps, six points per rail. The architecture estimated 90 to 120 um of stripe per rail across a partition for the top's 1.2%. The partition stripes give 303 um, about three times that, because their pitch is set by the top's signal tracks rather than by the drop.
 
 Clocking and scan
@@ -395,10 +403,11 @@ Clocking and scan
 
 clk_smp enters on the west edge at the band's height. Inside a partition it enters at the middle of the band-facing edge and is built as a tree with clusters of at most eight sinks, because the kit's Liberty limits every pin to a fanout of eight, clock pins included. The lane, search, capture and BIST clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper, test enable on scan_en) sit inside that tree. On the first routed partition the mean insertion delay is 1.815 ns at the slow corner, 1.135 ns typical and 0.759 ns fast, and the registers' arrivals spread over 0.415 ns at the slow corner.
 
-The top's clk_smp structure has one root and two trunks. The root is the clk_smp port buffer on the west edge at the band's height. From it the tree builder makes a register trunk for the band and the margins (an H-tree over the top's registers, clusters of at most eight sinks) and a macro trunk to the four partition clock pins and the gain-schedule SRAM's two clock pins. Each partition pin must be reached early by the partition's own insertion delay, which the top reads from the partition's Liberty (the max_clock_tree_path of each corner) and from the partition's latency summary, so that every register and SRAM clock pin of the flat design lies within 0.7 ns at each corner.
+The top's clk_smp structure has one root and two trunks. The root is the clk_smp port buffer on the west edge at the band's height. From it the tree builder makes a register trunk for the band and the margins (an H-tree over the top's registers, with leaf clusters of at most eight sinks within 100 um, since without that limit one leaf net joined ADC port registers 700 um apart in a margin) and a macro trunk to the four partition clock pins and the gain-schedule SRAM's two clock pins. Each partition pin must be reached early by the partition's own insertion delay, which the top reads from the partition's Liberty (the max_clock_tree_path of each corner) and from the partition's latency summary, so that every register and SRAM clock pin of the flat design lies within 0.7 ns at each corner.
 
 - The macro trunk reaches u_group1 and u_group2 across the band's edge, and u_group0 and u_group3 over their neighbour on TopMetal1, so its branches differ by the length of a partition.
 - Delay buffers (sg13g2_buf_4, about 0.15 ns each at the slow corner with their wire) stand in front of each partition pin. The tree stage places them from placement estimates.
+- The top's registers are balanced among themselves in groups, a group being the registers that one cell drives. At the tree stage, on placement parasitics, every group earlier than the latest less 0.05 ns gets up to three delay buffers in front of its register pins, in up to six rounds. Once the nets are globally routed the groups spread again (0.225 ns after the tree, 0.648 ns on the global routes in back end 6, the band late and the margins beside u_group3 early), so there the groups later than the mean first lose delay buffers from the tree stage, and then the early groups get new ones in two rounds.
 - Once the nets are globally routed, the balance is measured again on routed parasitics at the slow corner. A partition that comes out late first loses delay buffers, keeping one in front of its pin to drive the long net. Then the latest of the four partitions and the top registers sets the target, and every earlier one gets delay buffers: a partition at its clock pin, the top registers at the root of their trunk, and the SRAM clock pins together with the top registers. Up to three rounds run, each followed by an incremental global route.
 - clk_fab and tck have their own small trees. The TAP's registers are kept in the band with the rest of the band's logic, so the tck tree never crosses a partition.
 

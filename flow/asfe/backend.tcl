@@ -185,6 +185,24 @@ proc delay_pin {pin count tag} {
   }
 }
 
+# The top's registers grouped by the cell that drives their clock pins: driver -> {mean arrival at the
+# slow corner, clock pins}. With sink clustering some drivers also drive the cluster buffers below them,
+# so a group is delayed in front of its register pins alone: delayed at the driver's input, a group took
+# its clusters along and the latest leaf moved 0.37 ns later every round (2,702 delay buffers in six
+# rounds on the first try).
+proc leaf_groups {} {
+  lassign [::clock_arrival::measure clk_smp] name pins means
+  set groups [dict create]
+  dict for {pin corners} $pins {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    dict lappend groups [get_full_name [get_cells -of_objects $driver]] [list $pin [expr {1e9 * [dict get $corners slow]}]]
+  }
+  return [dict map {driver sinks} $groups {
+    set arrivals [lmap sink $sinks {lindex $sink 1}]
+    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lmap sink $sinks {lindex $sink 0}]
+  }]
+}
+
 # Arrival at a pin in ns per corner, midway between early and late.
 proc pin_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]

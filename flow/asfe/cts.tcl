@@ -16,7 +16,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 100 -buf_list $clock_buffers -repair_clock_nets
 off_partitions
-detailed_placement
+legalize
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -28,23 +28,6 @@ puts [join [clock_report] \n]
 # set_clock_latency, so the early register groups get delay buffers in front until every group lies within
 # the tolerance of the latest ones at the slow corner. The partition pins and the SRAM clocks are then
 # delayed to the new mean in the same way.
-# Registers are grouped by the cell that drives their clock pins. With sink clustering some drivers
-# also drive the cluster buffers below them, so the delay goes in front of the group's register pins
-# alone: delayed at the driver's input, a group took its clusters along and the latest leaf moved
-# 0.37 ns later every round (2,702 delay buffers in six rounds on the first try).
-proc leaf_groups {} {
-  lassign [::clock_arrival::measure clk_smp] name pins means
-  set groups [dict create]
-  dict for {pin corners} $pins {
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    dict lappend groups [get_full_name [get_cells -of_objects $driver]] [list $pin [expr {1e9 * [dict get $corners slow]}]]
-  }
-  return [dict map {driver sinks} $groups {
-    set arrivals [lmap sink $sinks {lindex $sink 1}]
-    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lmap sink $sinks {lindex $sink 0}]
-  }]
-}
-
 set buffer_step 0.10
 set leaf_rounds 0
 set first_latest ""
@@ -118,7 +101,7 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 off_partitions
 
 # DETAILED PLACEMENT
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

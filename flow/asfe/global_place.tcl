@@ -16,24 +16,8 @@ global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_d
 # leaf nets (381 ps slew), and the search acceptance path read -1.278 ns on nets across the band. A
 # placement region for these modules made the placer diverge (GPL-0305), since it counted the
 # partitions as fixed area inside the region. Cells of these modules that land outside the band are
-# moved to its nearest row instead, and the next stage legalizes them there.
-set block [ord::get_db_block]
-set halo [ord::microns_to_dbu $partition_halo]
-set band_bottom [expr {[[[$block findInst u_group2] getBBox] yMax] + $halo}]
-set band_top [expr {[[[$block findInst u_group1] getBBox] yMin] - $halo}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![matches $band_modules [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set height [[$inst getMaster] getHeight]
-  if {$y < $band_bottom || $y + $height > $band_top} {
-    $inst setLocation $x [expr {min(max($y, $band_bottom), $band_top - $height)}]
-    incr moved
-  }
-}
-puts "band logic moved into the band: $moved cells"
+# moved into the band instead (band_clamp), and the next stage legalizes them there.
+band_clamp
 
 report_design_area
 write_db $build_dir/5_global_place.odb

@@ -61,7 +61,7 @@ foreach group [$block getInsts] {
   }
 }
 puts "partition antenna diodes: $diodes"
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 
@@ -118,6 +118,16 @@ proc reroute_clock {} {
   estimate_parasitics -global_routing
 }
 
+# Delay buffers in front of each pin list of additions (pins count ...), then the clock routed again.
+proc add_clock_delays {additions tag} {
+  estimate_parasitics -placement
+  global_route -start_incremental
+  foreach {pins count} $additions {
+    delay_pin $pins $count $tag
+  }
+  reroute_clock
+}
+
 set buffer_delay 0.15  ;# ns, one delay buffer at the slow corner with its wire
 set groups {u_group0 u_group1 u_group2 u_group3}
 set balance [dict get [clock_balance] slow]
@@ -140,6 +150,71 @@ if {[llength $removed]} {
   reroute_clock
   puts [join [clock_report] \n]
 }
+
+# REGISTER GROUPS ON ROUTED PARASITICS
+# The tree stage balances the top's register groups on placement parasitics, to 0.225 ns of spread at
+# the slow corner in back end 6; on its global routes they spread over 0.648 ns, the band's groups late
+# (u_gain_schedule/rdata[14] at 4.235 ns behind five delay buffers) and the ADC port registers beside
+# u_group3 early (3.587 ns). Groups later than the mean first lose delay buffers that the tree stage put
+# in front of them; then every group earlier than the latest less the tolerance gets new ones.
+proc leaf_delay_chain {sinks} {
+  # the delay buffers in front of one group alone, the one that drives the registers first
+  set chain {}
+  set net [get_nets -of_objects [lindex $sinks 0]]
+  while {1} {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || ![string match *clock_delay_leaf_* [get_full_name [get_cells -of_objects $driver]]]} {
+      break
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    lappend chain $cell
+    set net [get_nets -of_objects [get_pins $cell/A]]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+      break
+    }
+  }
+  return $chain
+}
+
+set leaf_step 0.13  ;# ns, one leaf delay buffer at the slow corner on routed parasitics
+set register_groups [leaf_groups]
+set arrivals [lmap group [dict values $register_groups] {lindex $group 0}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set removed {}
+dict for {driver group} $register_groups {
+  lassign $group arrival sinks
+  set chain [leaf_delay_chain $sinks]
+  set count [expr {min([llength $chain], int(floor(($arrival - $mean) / $leaf_step)))}]
+  if {$count > 0} {
+    lappend removed {*}[lrange $chain 0 [expr {$count - 1}]]
+  }
+}
+puts [format "register groups: mean %.3f ns, %d delay buffers removed from late groups" $mean [llength $removed]]
+if {[llength $removed]} {
+  estimate_parasitics -placement
+  global_route -start_incremental
+  remove_buffers {*}$removed
+  reroute_clock
+}
+for {set round 0} {$round < 2} {incr round} {
+  set register_groups [leaf_groups]
+  set latest [tcl::mathfunc::max {*}[lmap group [dict values $register_groups] {lindex $group 0}]]
+  set target [expr {$latest - $balance_tolerance}]
+  set additions {}
+  dict for {driver group} $register_groups {
+    lassign $group arrival sinks
+    set count [expr {min(3, int(floor(($target - $arrival) / $leaf_step)))}]
+    if {$count > 0} {
+      lappend additions $sinks $count
+    }
+  }
+  puts [format "register groups round %d: latest %.3f ns, %d groups delayed" $round $latest [expr {[llength $additions] / 2}]]
+  if {![llength $additions]} {
+    break
+  }
+  add_clock_delays $additions leaf
+}
+puts [join [clock_report] \n]
 
 set register_root [get_pins -quiet clkbuf_regs_0_clk_smp/A]
 if {[llength $register_root] != 1} {
@@ -170,12 +245,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $additions]} {
     break
   }
-  estimate_parasitics -placement
-  global_route -start_incremental
-  foreach {pin count} $additions {
-    delay_pin $pin $count balance
-  }
-  reroute_clock
+  add_clock_delays $additions balance
   puts [join [clock_report] \n]
 }
 
@@ -192,7 +262,7 @@ global_route -start_incremental
 source [file join [file dirname [info script]] ../common/macro_pin_buffers.tcl]
 puts "SRAM pin buffers: [buffer_far_macro_pins RM_IHPSG13_* sg13g2_buf_4 $sram_halo 100.0 sram_pin_buffer]"
 off_partitions
-detailed_placement
+legalize
 partitions_as PAD
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/9_congestion_repair.rpt
 

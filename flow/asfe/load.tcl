@@ -244,4 +244,44 @@ proc off_partitions {} {
   return $moved
 }
 
+# BAND LOGIC
+# Cells of the band's modules that lie outside the band are moved into it, band_depth rows inside its
+# nearer edge, keeping their x. Placed on the band's edge, the legalizer put those at the band's
+# crowded north-east corner into the margin beside u_group1 (39 rate-estimator cells in back end 6),
+# and their nets then climbed the margin where the north-east bus runs. Returns the cells moved.
+proc band_clamp {} {
+  global partition_halo band_modules band_depth
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $partition_halo]
+  set depth [expr {$band_depth * [ord::microns_to_dbu 3.78]}]
+  set band_bottom [expr {[[[$block findInst u_group2] getBBox] yMax] + $halo}]
+  set band_top [expr {[[[$block findInst u_group1] getBBox] yMin] - $halo}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![matches $band_modules [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    if {$y < $band_bottom} {
+      $inst setLocation $x [expr {$band_bottom + $depth}]
+      incr moved
+    } elseif {$y + $height > $band_top} {
+      $inst setLocation $x [expr {$band_top - $depth - $height}]
+      incr moved
+    }
+  }
+  puts "band logic moved into the band: $moved cells"
+  return $moved
+}
+
+# Legalization that keeps the band's logic in the band: a second pass for the cells that the first
+# put outside it.
+proc legalize {} {
+  detailed_placement
+  if {[band_clamp]} {
+    detailed_placement
+  }
+}
+
 source [file join [file dirname [info script]] settings.tcl]

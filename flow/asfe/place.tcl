@@ -127,7 +127,9 @@ proc margin_repeaters {} {
     lassign $region bottom top from_bottom from_top
     set near_ys [lmap pin $near {lindex $pin 3}]
     set north [expr {[lindex $near_ys 0] > $top}]
-    set target [expr {$north ? $from_top : $from_bottom}]
+    # the chains' last repeaters spread over four rows, so that they do not fill the corner's edge rows
+    set stagger [expr {(($chains / 12) % 4) * [ord::microns_to_dbu 3.78]}]
+    set target [expr {$north ? $from_top - $stagger : $from_bottom + $stagger}]
     if {$driver_near} {
       set start [lindex [lsearch -inline -index 1 $near 1] 3]
     } else {
@@ -138,8 +140,8 @@ proc margin_repeaters {} {
       continue
     }
     set count [expr {int(ceil(double($distance) / $span))}]
-    # spread the chains over the margin's width, clear of its edges
-    set offset [ord::microns_to_dbu [expr {4.0 + 8.0 * ($chains % 6)}]]
+    # spread the chains over twelve lanes of the margin's width, clear of its edges
+    set offset [ord::microns_to_dbu [expr {4.0 + 4.0 * ($chains % 12)}]]
     if {$side eq "west"} {
       set x [expr {[$die xMin] + $offset}]
     } else {
@@ -190,13 +192,13 @@ global_connect
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 off_partitions
-detailed_placement
+legalize
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 off_partitions
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -18,6 +18,7 @@ set sram_strap_pitch 22.48
 set place_density 0.55
 set band_modules {u_rate_estimator/* u_sample_registers/* u_gain_schedule/* u_mbist_controller/* u_jtag_tap/*
   u_sync_bist_* u_reset_band/*}
+set band_depth 3            ;# rows inside the band's edge for its logic moved back into it
 set max_wire_length 2000.0   ;# the band's broadcast nets (about 1,600 um) get no repeater beside a partition
 set margin_repeater_span 550.0           ;# um between the repeaters of a north or south port in its margin
 set margin_repeater_cell sg13g2_buf_4

@@ -243,7 +243,7 @@ foreach group [$block getInsts] {
   }
 }
 puts "partition output buffers: $output_buffers"
-detailed_placement
+legalize
 global_connect
 
 # REPAIR
@@ -254,7 +254,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_clon
 off_partitions
 
 # DETAILED PLACEMENT
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect
