@@ -14,8 +14,9 @@ detailed_route -output_drc $build_dir/10_route_drc.rpt {*}$route_options
 
 # ANTENNAS
 # Each repair round ends in a detailed route of the changed nets. In runs/r010 the route ended with
-# 355 markers, and each round rerouted from the router's first passes, about 40 minutes, so repair
-# rounds run only on a route without markers.
+# 355 markers, and each round rerouted from the router's first passes, about 40 minutes; on back end 6
+# with 24 markers the ECO's incremental route took 7 minutes (runs/r021). Repair rounds therefore run
+# on a route with at most antenna_marker_limit markers.
 proc router_markers {} {
   global build_dir
   set file [open $build_dir/10_route_drc.rpt]
@@ -24,7 +25,8 @@ proc router_markers {} {
   return $markers
 }
 set rounds 0
-if {[router_markers] == 0} {
+set antenna_marker_limit 100
+if {[router_markers] <= $antenna_marker_limit} {
   while {[check_antennas] && $rounds < 3} {
     repair_antennas -ratio_margin 10
     detailed_route -output_drc $build_dir/10_route_drc.rpt {*}$route_options
