@@ -31,7 +31,8 @@ step() {
     return "$status"
 }
 
-# sign-off passes only on its own verdict line
+# Sign-off runs with the release bars, under which no item may stay open, and passes only on its own
+# verdict line.
 signoff_pass() {
     local log="$1"
     shift
@@ -43,12 +44,12 @@ signoff_pass() {
 
 # BUILD AND SIGN-OFF
 step build_track_group make final-track_group views-final-track_group
-step signoff_track_group signoff_pass "$out/signoff_track_group.verdict" signoff/track_group.toml -j 8 \
+step signoff_track_group signoff_pass "$out/signoff_track_group.verdict" signoff/track_group.toml --release -j 8 \
     --out "$signoff_out/track_group" &
 step build_asfe bash -c "make views-asfe ASFE_BUILD=build/asfe ASFE_PARTITION=build/track_group && \
     make final-asfe ASFE_BUILD=build/asfe ASFE_PARTITION=build/track_group ASFE_VIEWS=build/asfe/views"
 wait
-step signoff_asfe signoff_pass "$out/signoff_asfe.verdict" signoff/asfe.toml -j 8 \
+step signoff_asfe signoff_pass "$out/signoff_asfe.verdict" signoff/asfe.toml --release -j 8 \
     -D top_build=build/asfe -D partition_build=build/track_group -D partition_views=build/asfe/views \
     -D partition_signoff="$signoff_out/track_group" --out "$signoff_out/asfe"
 
