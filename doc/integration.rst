@@ -3,7 +3,7 @@ Integration notes
 
 asfe is the 16-track asynchronous sampling front end of the tape channel chip, built as one hardened block in IHP SG13G2. It runs from three asynchronous clocks (the 140 MHz sample clock clk_smp, the AHB-Lite clock clk_fab and the test clock tck) and one supply pair, VDD and VSS. Inside the block, four copies of the hardened partition track_group (u_group0 to u_group3, four tracks each) are stacked around a band that holds the top logic and the gain-schedule SRAM. The chip holds two of these blocks.
 
-The block is not signed off. Its latest whole sign-off run (runs/r019_top_signoff_3.rst) failed, with routing shorts over u_group1, one LVS short, antenna violations, a setup miss of 0.710 ns and small hold, clock-slew and capacitance misses. The open items are listed in the last section. Every figure in these notes names the run it comes from. The pin tables were read from the finished top database of runs/r013_top_back_end_3.rst; the top's own pins did not move in runs/r018_top_back_end_4.rst, while the partition's band-edge pins, which are internal to the block, now sit on free TopMetal1 tracks (Specification, section Band pin plan).
+The block is not signed off. Its latest whole sign-off, in release run 1 (`make signoff` from a clean checkout, runs/r023_release_run_1.rst), signs off the partition and fails at the top on four open items in its routing and clock tree: shorts on two nets with one LVS short through them, one antenna net and three clock pins 6 ps over their slew limit. Timing, skew, IR and every own check pass. The open items are listed in the last section. Every figure in these notes names the run it comes from. The pin tables were read from the finished top database of runs/r013_top_back_end_3.rst; the top's own pins have not moved since, while the partition's band-edge pins, which are internal to the block, now sit on free TopMetal1 tracks (Specification, section Band pin plan).
 
 Outline
 -------
@@ -254,23 +254,23 @@ The supply terminals in the database are the ends of these shapes at the die edg
      - value
      - run
    * - power on the virus workload, whole block
-     - 228.9 mW
-     - runs/r019
+     - 217.7 mW
+     - runs/r024
    * - supply current, derived at 1.2 V
-     - about 191 mA per rail
-     - runs/r019
+     - about 181 mA per rail
+     - runs/r024
    * - power of one partition on the virus workload
      - 46.8 mW
-     - runs/r016
-   * - static IR drop at the top
-     - 0.133% (VDD), 0.129% (VSS)
-     - runs/r019
+     - runs/r024
+   * - static IR drop at the top, six taps per rail
+     - 0.126% (VDD), 0.118% (VSS)
+     - runs/r024
    * - static IR drop in the partition
      - 0.098% (VDD), 0.114% (VSS)
-     - runs/r016
+     - runs/r024
    * - static IR drop summed over both levels, x 1.25
-     - 0.289% (VDD), 0.303% (VSS), against 2%
-     - runs/r019
+     - 0.280% (VDD), 0.290% (VSS), against 2%
+     - runs/r024
 
 Clocks
 ------
@@ -284,26 +284,26 @@ The three clocks are asynchronous to each other, and every crossing between them
      - pin
      - period, func and bist
      - period, shift
-     - mean insertion delay to the top's registers, slow / fast
+     - mean insertion delay to the top's port registers, slow / typical / fast
    * - clk_smp
      - west edge, y = 1718.22 um, Metal3
      - 7.14 ns
      - 40 ns
-     - 3.476 ns / 1.534 ns
+     - 3.875 / 2.451 / 1.685 ns
    * - clk_fab
      - north edge, x = 2.40 um, Metal2
      - 13.33 ns
      - 40 ns
-     - 1.152 ns / 0.492 ns
+     - 1.345 / 0.895 / 0.642 ns
    * - tck
      - south edge, x = 2.40 um, Metal2
      - 40 ns
      - 40 ns
-     - 1.727 ns / 0.822 ns
+     - 1.662 / 1.088 / 0.765 ns
 
-The insertion delays are the flow's figures on the finished database of runs/r013 (build v4). Sign-off reads the same 3.476 ns for clk_smp at the slow corner, with a skew of 0.537 ns over the top's own registers (runs/r014). We have no typical-corner insertion delays for this build.
+The insertion delays are sign-off's means over the port registers of each clock in release run 1 (runs/r023), the arrival that the port budgets count from; the port registers of each clock lie within 0.192 ns (clk_smp), 0.032 ns (clk_fab) and 0.148 ns (tck) of that mean at the slow corner. The pin positions are those of runs/r013 and have not moved.
 
-clk_smp enters at the middle of the band. The top builds its own tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the block should lie within 0.7 ns. Flat over 9,740 register and SRAM clock pins, the spread is 0.761 ns at the slow corner, 0.463 ns typical and 0.306 ns fast (runs/r019); the four partitions lie within 0.09 ns of each other, and the spread runs from the earliest top registers in the east margin to the partitions' capture-buffer clock pins. clk_fab and tck each have a small tree of their own. The TAP's tdo register works on the falling edge of tck.
+clk_smp enters at the middle of the band. The top builds its own tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the block lies within 0.7 ns. Flat over 9,740 register and SRAM clock pins, the spread is 0.668 ns at the slow corner, 0.426 ns typical and 0.313 ns fast (runs/r023); at the slow corner it runs from a lane register of u_group3 (3.613 ns) to u_group1's capture-buffer clock pin (4.281 ns), and the top's port registers lie within 0.192 ns of their mean (3.875 ns). clk_fab and tck each have a small tree of their own. The TAP's tdo register works on the falling edge of tck.
 
 The clock gates (sg13g2_slgcp_1) take scan_en as their test enable, so every gate is open while scan_en is 1.
 
@@ -461,7 +461,7 @@ Scan test uses shift mode: scan_en = 1, test_mode = 1 and all three clocks at 40
      - the TAP and the BIST done synchronizer on tck, including the falling-edge tdo register
      - 82, shift latency 81 cycles
 
-All eleven chains shift correctly in the scan shift check on the sign-off netlists of runs/r019. The tdo register sits second in chain 10, after one rising-edge flop, so the chain's 82 flops shift in 81 cycles (Specification, section Clocking and scan), and shift timing passes (runs/r019). Test patterns must be generated from the netlist of the build that is delivered.
+All eleven chains shift correctly in the scan shift check on the sign-off netlists of runs/r023. The tdo register sits second in chain 10, after one rising-edge flop, so the chain's 82 flops shift in 81 cycles (Specification, section Clocking and scan), and shift timing passes (runs/r023). Test patterns must be generated from the netlist of the build that is delivered.
 
 Test access port
 ----------------
@@ -594,57 +594,57 @@ The supply pins of the partition are those same TopMetal1 stripes. Each gap betw
 Status and open items
 ---------------------
 
-The design is not signed off. The top's third sign-off run failed on electrical, mutants and rtl and left routing, antenna, LVS, slack, clocks and levels open (runs/r019). Its mutants and rtl checks failed only because the top's design list lacked one new partition file; a rerun with the list corrected is recorded in the same run record. Each open check has its row in the list of pending sign-off items.
+The design is not signed off. In release run 1 (runs/r023_release_run_1.rst, commit 23aaa77) the partition's sign-off gives SIGNOFF PASS and the top's SIGNOFF FAIL. Each open check has its row in the list of pending sign-off items (signoff/pending).
 
-.. list-table:: Sign-off results
+.. list-table:: Sign-off and own-check results, release run 1
    :header-rows: 1
 
    * - check
      - result
      - run
+   * - partition sign-off
+     - SIGNOFF PASS, setup +0.176 ns, hold +0.020 ns
+     - runs/r023
+   * - top setup and hold, every mode and corner
+     - pass: setup +0.047 ns (slow, func and bist), hold +0.076 ns (fast)
+     - runs/r023
+   * - flat timing over both levels
+     - passes in every mode at slow, typical and fast
+     - runs/r023
    * - DRC
      - clean
-     - runs/r019
+     - runs/r023
    * - routing
-     - 44 rule markers (34 TopMetal1 and 10 Metal5 shorts) and 10 shorts between nets, all over u_group1 within 70 um of its edges, on five band nets whose repeaters stand in the margin beside it
-     - runs/r018, runs/r019
+     - 5 TopMetal1 rule markers and 3 shorts on sts_integ_sum[10] and [11] over u_group1 (x = 855 to 865 um), open
+     - runs/r023
    * - LVS
-     - one short of VDD, VSS and u_group0's bist_addr[4] through those shorts
-     - runs/r019
+     - one short of VDD with sts_integ_sum[10] and [11] through those shorts, open
+     - runs/r023
    * - antenna
-     - 71 nets over the ratio, worst 795.71 against 200. The route stage repairs antennas only on a route without markers.
-     - runs/r019
-   * - setup, func and bist, slow
-     - -0.710 ns on 23 endpoints, 1.785 ns in all, u_group1 sts_search_metric[1] to u_rate_estimator/search_accepted_index
-     - runs/r019
-   * - setup, shift, slow
-     - passes
-     - runs/r019
-   * - hold, fast, every mode
-     - -0.003 ns, u_sync_bist_start_tap/stage1 to u_mbist_controller/bist_wen
-     - runs/r019
+     - one net, margin_repeater_scan_out_5__1_net, ratio 243.11 against 200, open
+     - runs/r023
    * - clock-pin slew, typical
-     - 213.2 ps against 150 ps on 30 of 1,340 clock pins, ADC port registers in the west margin
-     - runs/r019
+     - 156 ps against 150 ps on u_jtag_tap/idcode_shift[7] to [9], open
+     - runs/r023
    * - electrical
-     - u_ahb_slave/hrdata[15] and [14] drive 312.6 and 306 fF against 300 fF
-     - runs/r019
+     - passes
+     - runs/r023
    * - flat clk_smp skew
-     - 0.761 ns at the slow corner against 0.7 ns, 0.463 ns typical, 0.306 ns fast
-     - runs/r019
-   * - partition sign-off
-     - every check passes but one capacitance pin (301.9 fF against 300 fF) on the partition used here (runs/r016); the ECO stage now resizes that driver (runs/r017)
-     - runs/r016, runs/r017
+     - 0.668 ns at the slow corner against 0.7 ns, 0.426 ns typical, 0.313 ns fast
+     - runs/r023
    * - static IR drop on the virus, summed over both levels at 1.25 x power
-     - 0.289% (VDD) and 0.303% (VSS) against 2%
-     - runs/r019
+     - 0.280% (VDD) and 0.290% (VSS) against 2%
+     - runs/r023, runs/r024
+   * - power on the virus, typical
+     - 46.8 mW a partition, 217.7 mW for the block
+     - runs/r024
    * - scan shift of all eleven chains, four-state reset, BIST on the final netlists from both starts
      - pass
-     - runs/r019
+     - runs/r023
    * - throughput on the virus workload
      - 14.4 outputs per cycle against at least 14.35
-     - runs/r019
+     - runs/r023
 
-No run has yet closed the top's setup, routing, antenna, hold, clock-slew or capacitance misses, or the flat skew at the slow corner. The next attempts are a tighter slew limit for the top's flow, band nets kept free of repeaters beside a partition, and a clock balance that sees the partitions' capture-buffer clock pins.
+The integrator should know that the routing and LVS misses lie on two internal nets from u_group0 to the band's rate estimator, over u_group1, and the antenna miss on one scan-out repeater net in the south-east margin; none of them touches a pin, the outline, the grid or the timing views. The clock-slew miss is on three TAP registers, which run only while tck runs.
 
 Two further items do not change the interface. The partition synthesizes to 37,168 cells against a first estimate of 18,000 (runs/r015_partition_timing_rewrite.rst), which the die size already reflects. Mutants survive in the two draws, which both pass their bars: the partition's cfg_wdata without reset and a search lane's pattern_phase not cleared (in both draws) are judged equivalent at the ports, and the BIST comparator's clear stuck at 0 and macro_wen stuck at 1 show only with a faulty memory, which the bench does not model.

@@ -108,4 +108,4 @@ Next steps
 
 - net1035: a global route that leaves a partition sideways. A repair of the global route (replace the guides of such a net by a TopMetal1 column with a free track, read back with read_guides) or a narrower search would remove the last marker of the route stage.
 - Antennas: repair before the detailed route, or only on nets whose diode does not move a TopMetal1 net, since repair after it added 20 markers here.
-- tck: split the H-tree leaf that drives six TAP registers over 0.214 pF, or keep the TAP's registers together in the band.
+- tck: split the H-tree leaf that drives six TAP registers over 0.214 pF, or keep the TAP's registers together in the band. One try, not committed: the ECO's repair step was run again on this build's route with a step that gives every clock net whose register clock pins exceed 0.19 ns of slew at the slow corner a sg13g2_buf_8 at the pins' centre (scratch build eco_next). It split clknet_4_0_0_tck (six TAP registers, 199 ps at the slow corner) and u_gain_schedule/clock_delay_leaf_79_net2614 (two read-data registers, 215 ps at the slow corner but 132 ps at the typical one), its estimate after sizing read setup +0.012 ns and hold -0.002 ns at the fast corner, and the route ended with the same 28 markers. A split needs the typical corner's slew as its criterion and a hold check after it.

@@ -286,3 +286,43 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - 57 router markers
      - 245,768 um2 of cells
      - r020_top_back_end_5.rst
+   * - top back end 6 (asfe_t4), margin repeater chains, cells kept off the partitions, local clock clusters
+     - asfe
+     - detailed route
+     - -0.126 (global route)
+     - -2.067 (global route)
+     - +0.097 (global route)
+     - 68 at partitions, 77 elsewhere
+     - 24 router markers
+     - 224,568 um2 of cells
+     - r021_top_back_end_6.rst
+   * - top back end 7 (asfe_t5), band logic kept in the band, register groups balanced on the global routes
+     - asfe
+     - finished, flow's extraction
+     - +0.047
+     - 0.000
+     - +0.076
+     - 13 at partitions, 21 elsewhere
+     - 28 router markers after antenna rounds and ECO
+     - 226,530 um2 of cells
+     - r022_top_back_end_7.rst
+   * - release run 1, make signoff from a clean checkout of 23aaa77
+     - both
+     - sign-off and own checks
+     - +0.176 (track_group), +0.047 (asfe)
+     - 0.000
+     - +0.020 (track_group), +0.076 (asfe)
+     - 
+     - DRC clean; asfe: 5 markers, 3 shorts, 1 LVS short
+     - 55.4% partition utilization
+     - r023_release_run_1.rst
+   * - power virus and IR at both levels, from release run 1
+     - both
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 46.8 mW and 217.7 mW
+     - r024_power_virus_and_ir.rst
