@@ -93,6 +93,246 @@ proc align_top_tracks {} {
   puts [format "TopMetal1 tracks from x = %.2f um" [ord::dbu_to_microns $offset]]
 }
 
+# The global router counts TopMetal1 over the partitions short. Tracks that lie at the spacing from a stripe
+# edge, as align_top_tracks lays them, read as blocked, so that it saw 95,608 TopMetal1 resources where the
+# free tracks give about 135,000, and it sent nets over the margins or, with no room left there, on Metal5
+# through a partition (net1035 in runs/r022). While the global router runs, TopMetal1 therefore gets
+# tracks at half the pitch and half the capacity, and every gcell column over a partition that holds no
+# free track of the real grid gets none. Scratch runs from back end 7's tree (build grtx): resources
+# 95,608 -> 112,744, overflow 39 -> 5. restore_top_tracks puts the real tracks back for the detailed router.
+proc global_route_tracks {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  # The gcell grid exists only once the global router has run; its width is checked then.
+  set width [ord::microns_to_dbu $::gcell_width]
+  set columns {}
+  for {set column 0} {$column < [[$block getDieArea] xMax]} {incr column $width} {
+    lappend columns $column
+  }
+  set closed 0
+  foreach group [$block getInsts] {
+    if {[[$group getMaster] getName] ne "track_group"} {
+      continue
+    }
+    set box [$group getBBox]
+    set free [free_top_tracks $group]
+    set margin [ord::microns_to_dbu 0.5]
+    foreach column $columns {
+      if {$column + $width <= [$box xMin] || $column >= [$box xMax]} {
+        continue
+      }
+      set held [llength [lmap track $free {expr {$track >= $column && $track < $column + $width ? $track : [continue]}}]]
+      if {!$held} {
+        set_global_routing_region_adjustment [list [ord::dbu_to_microns [expr {$column + $margin}]] \
+          [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [expr {$column + $width - $margin}]] \
+          [ord::dbu_to_microns [$box yMax]]] -layer TopMetal1 -adjustment 1.0
+        incr closed
+      }
+    }
+  }
+  set offset [expr {[lindex $tracks 0] % [ord::microns_to_dbu 1.64]}]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+  make_tracks TopMetal1 -x_offset [ord::dbu_to_microns $offset] -x_pitch 1.64 -y_offset 1.64 -y_pitch 3.28
+  set_global_routing_layer_adjustment TopMetal1 0.5
+  puts "TopMetal1 for the global router: half pitch, $closed gcell columns without a free track closed"
+}
+
+# Nets whose global route runs on a layer below TopMetal1 in a gcell inside a partition, which the
+# partition obstructs: the detailed router can only leave markers there.
+proc nets_through_partitions {} {
+  set block [ord::get_db_block]
+  set top [[ord::get_db_tech] findLayer TopMetal1]
+  set boxes [lmap group [$block getInsts] {
+    expr {[[$group getMaster] getName] eq "track_group" ? [$group getBBox] : [continue]}
+  }]
+  set nets {}
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set shape [$guide getBox]
+      if {[$guide getLayer] ne $top && [lsearch -exact $nets [$net getName]] < 0} {
+        foreach box $boxes {
+          if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] && \
+            [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+            lappend nets [$net getName]
+            puts "routed through [[$guide getLayer] getName] inside a partition: [$net getName]"
+            break
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# A net whose pins lie on both sides of one partition, below and above it, and whose global route runs
+# through that partition on a layer below TopMetal1 gets new guides: a TopMetal1 column over the partition
+# with a free track, the nearest to its pins, joined to each pin's gcell by Metal5 in the pin's own row.
+# The global router took such nets round a congested margin corner and back through the partition on
+# Metal5 (net1035 in runs/r022, net1102 in the scratch back end asfe_x1), and rerouting them
+# incrementally gave the same route. Nets that only cut a partition's corner are left to the detailed
+# router, which routed them in back end 7.
+proc bridge_nets_through_partitions {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set top [$tech findLayer TopMetal1]
+  set width [ord::microns_to_dbu $::gcell_width]
+  set layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {$tech findLayer $name}]
+  set bridged {}
+  foreach name [nets_through_partitions] {
+    set net [$block findNet $name]
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [$box xCenter] [$box yCenter]]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set crossed ""
+    foreach group [$block getInsts] {
+      if {[[$group getMaster] getName] ne "track_group"} {
+        continue
+      }
+      set box [$group getBBox]
+      set below [llength [lmap y $ys {expr {$y < [$box yMin] ? $y : [continue]}}]]
+      set above [llength [lmap y $ys {expr {$y > [$box yMax] ? $y : [continue]}}]]
+      if {$below && $above && $below + $above == [llength $ys] && \
+        [tcl::mathfunc::min {*}$xs] > [$box xMin] && [tcl::mathfunc::max {*}$xs] < [$box xMax]} {
+        set crossed $group
+      }
+    }
+    if {$crossed eq ""} {
+      puts "bridge: $name does not cross one partition from below to above, left to the detailed router"
+      continue
+    }
+    set box [$crossed getBBox]
+    set target [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set column ""
+    foreach candidate [lsort -integer -command [list column_distance $target] [top_free_columns $crossed]] {
+      if {[column_crossings $candidate $box] < [dict get $::top_free_tracks $crossed $candidate]} {
+        set column $candidate
+        break
+      }
+    }
+    if {$column eq ""} {
+      puts "bridge: no free TopMetal1 column over [$crossed getName] for $name"
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set rows {}
+    foreach point $points {
+      lassign $point x y
+      set left [expr {$x / $width * $width}]
+      set bottom [expr {$y / $width * $width}]
+      lappend rows $bottom
+      for {set index 0} {$index < 6} {incr index} {
+        add_guide $net [lindex $layers $index] [lindex $layers [expr {min($index + 1, 5)}]] \
+          $left $bottom [expr {$left + $width}] [expr {$bottom + $width}]
+      }
+      add_guide $net [lindex $layers 4] $top [expr {min($left, $column)}] $bottom \
+        [expr {max($left, $column) + $width}] [expr {$bottom + $width}]
+      add_guide $net $top $top $column $bottom [expr {$column + $width}] [expr {$bottom + $width}]
+    }
+    add_guide $net $top $top $column [tcl::mathfunc::min {*}$rows] [expr {$column + $width}] \
+      [expr {[tcl::mathfunc::max {*}$rows] + $width}]
+    dict incr ::top_column_use $column
+    lappend bridged $name
+    puts [format "bridge: %s over %s on TopMetal1 at x = %.1f um" $name [$crossed getName] [ord::dbu_to_microns $column]]
+  }
+  return $bridged
+}
+
+proc add_guide {net layer via x1 y1 x2 y2} {
+  odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] 0
+}
+
+proc column_distance {target a b} {
+  set half [ord::microns_to_dbu [expr {$::gcell_width / 2}]]
+  expr {abs($a + $half - $target) > abs($b + $half - $target) ? 1 : -1}
+}
+
+# Gcell columns over a partition that hold a free track of the real TopMetal1 grid, with their track
+# counts in ::top_free_tracks, as global_route_tracks finds them.
+proc top_free_columns {group} {
+  if {![info exists ::top_free_tracks] || ![dict exists $::top_free_tracks $group]} {
+    set width [ord::microns_to_dbu $::gcell_width]
+    set counts [dict create]
+    foreach track [free_top_tracks $group] {
+      dict incr counts [expr {$track / $width * $width}]
+    }
+    dict set ::top_free_tracks $group $counts
+  }
+  return [dict keys [dict get $::top_free_tracks $group]]
+}
+
+# Nets whose TopMetal1 guides in a column cross the whole partition box.
+proc column_crossings {column box} {
+  if {![info exists ::top_column_use]} {
+    set ::top_column_use [dict create]
+    set top [[ord::get_db_tech] findLayer TopMetal1]
+    foreach net [[ord::get_db_block] getNets] {
+      foreach guide [$net getGuides] {
+        set shape [$guide getBox]
+        if {[$guide getLayer] eq $top && [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
+          dict incr ::top_column_use [$shape xMin]
+        }
+      }
+    }
+  }
+  return [expr {[dict exists $::top_column_use $column] ? [dict get $::top_column_use $column] : 0}]
+}
+
+set gcell_width 7.2  ;# um, the global router's gcells on this design (15 Metal3 pitches)
+
+# Tracks of the real TopMetal1 grid over a partition, between its outermost stripes, that keep the
+# spacing from every stripe.
+proc free_top_tracks {group} {
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  set tracks [[[ord::get_db_block] findTrackGrid $layer] getGridX]
+  set reach [ord::microns_to_dbu 2.46]
+  set box [$group getBBox]
+  set stripes {}
+  foreach shape [[$group getMaster] getObstructions] {
+    if {[$shape getTechLayer] eq $layer} {
+      lappend stripes [list [expr {[$box xMin] + [$shape xMin]}] [expr {[$box xMin] + [$shape xMax]}]]
+    }
+  }
+  set first [tcl::mathfunc::min {*}[lmap stripe $stripes {lindex $stripe 0}]]
+  set last [tcl::mathfunc::max {*}[lmap stripe $stripes {lindex $stripe 1}]]
+  set free {}
+  foreach track $tracks {
+    if {$track - $reach < $first || $track + $reach > $last} {
+      continue
+    }
+    set open 1
+    foreach stripe $stripes {
+      lassign $stripe left right
+      if {$track + $reach > $left && $track - $reach < $right} {
+        set open 0
+        break
+      }
+    }
+    if {$open} {
+      lappend free $track
+    }
+  }
+  return $free
+}
+
+proc restore_top_tracks {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  if {$grid eq "NULL" || [lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0] != [ord::microns_to_dbu $::gcell_width]} {
+    error "the global router's gcells are not $::gcell_width um wide"
+  }
+  align_top_tracks
+}
+
 # TopMetal1 over each partition between its west or east edge and its outermost stripe is closed. A
 # wire there can only leave through a via down to Metal5, which the partition obstructs: in runs/r010
 # and the scratch route of the channel change, the router dropped nets from the first tracks inside the

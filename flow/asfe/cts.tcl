@@ -18,6 +18,65 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 off_partitions
 legalize
 
+# WIDE LEAVES OF THE TEST AND FABRIC CLOCKS
+# tck and clk_fab have too few registers for the builder's clusters, so an H-tree buffer can drive a leaf
+# that runs along the band: in back end 7 (runs/r022) a sg13g2_buf_16 of tck drove six TAP registers over
+# 0.214 pF of wire, 154 to 156 ps of clock-pin slew at the typical corner against sign-off's 150 ps. Each
+# leaf whose register clock pins lie more than leaf_span apart along x is split into groups of at most
+# leaf_span, each behind its own buffer at the group's centre. Hold on the added delay is repaired with
+# the rest after the tree.
+set leaf_span [ord::microns_to_dbu 100.0]
+proc split_wide_leaves {clocks span} {
+  set split 0
+  foreach clock $clocks {
+    set leaves [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $leaves {
+      set points {}
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend points [list $x $y $pin]
+      }
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$extent <= $span} {
+        continue
+      }
+      set groups {}
+      set group {}
+      foreach point [lsort -integer -index 0 $points] {
+        if {[llength $group] && [lindex $point 0] - [lindex $group 0 0] > $span} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $point
+      }
+      lappend groups $group
+      if {[llength $groups] < 2} {
+        continue
+      }
+      foreach group $groups {
+        set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+        set name clock_split_[incr split]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap point $group {lindex $point 2}] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name \
+          -net_name ${name}_net
+      }
+      puts [format "leaf %s of %s: %d registers over %.0f um, %d groups" $net $clock [llength $pins] \
+        [ord::dbu_to_microns $extent] [llength $groups]]
+    }
+  }
+  return $split
+}
+estimate_parasitics -placement
+puts "wide leaves split: [split_wide_leaves {tck clk_fab} $leaf_span] buffers"
+legalize
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

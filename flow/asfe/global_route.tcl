@@ -74,6 +74,7 @@ global_connect
 file delete -force $build_dir/9_congestion.rpt $build_dir/9_congestion_repair.rpt
 align_top_tracks
 close_partition_edges
+global_route_tracks
 pin_access
 partitions_as PAD
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $build_dir/9_congestion.rpt -verbose
@@ -269,10 +270,18 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 partitions_as BLOCK
 
 # ANTENNAS
-# Antenna repair waits for the route stage. Here, after its first 46 diodes, its incremental route of
-# the congested margins turned for over 30 minutes without a result.
+# Repaired on the global routes, before the detailed route, which then routes the diodes' nets with the
+# rest. Repair after the detailed route rerouted whole regions in each round: in back end 7 three rounds
+# took the route from 8 markers to 47 (runs/r022). On the congested margins of runs/r013 this repair's
+# incremental route had turned for over 30 minutes; the overflow is now a few gcells. With a ratio margin
+# of 10% the global routes read clean, but 23 nets were over the ratio after the detailed route (scratch
+# back end asfe_x1), so the margin is 30%.
+partitions_as PAD
+repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion
+partitions_as BLOCK
 check_placement -verbose
 check_antennas -report_file $build_dir/9_antennas.txt
+puts "nets routed through a partition: [llength [nets_through_partitions]]"
 global_connect
 check_supplies
 
@@ -283,4 +292,5 @@ if {[file exists $build_dir/9_congestion_repair.rpt]} {
 }
 stage_report 9_global_route [dict map {region count} $overflow {set count}]
 
+restore_top_tracks
 write_db $build_dir/9_global_route.odb
