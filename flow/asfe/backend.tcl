@@ -93,13 +93,18 @@ proc align_top_tracks {} {
   puts [format "TopMetal1 tracks from x = %.2f um" [ord::dbu_to_microns $offset]]
 }
 
-# The global router counts TopMetal1 over the partitions short. Tracks that lie at the spacing from a stripe
-# edge, as align_top_tracks lays them, read as blocked, so that it saw 95,608 TopMetal1 resources where the
-# free tracks give about 135,000, and it sent nets over the margins or, with no room left there, on Metal5
-# through a partition (net1035 in runs/r022). While the global router runs, TopMetal1 therefore gets
-# tracks at half the pitch and half the capacity, and every gcell column over a partition that holds no
-# free track of the real grid gets none. Scratch runs from back end 7's tree (build grtx): resources
-# 95,608 -> 112,744, overflow 39 -> 5. restore_top_tracks puts the real tracks back for the detailed router.
+# The global router counts TopMetal1 over the partitions short: on back end 7's tree it saw 95,608
+# TopMetal1 resources, where three free tracks in each gap between stripes would give about 135,000, and
+# it sent nets round the margins or, with no room left there, on Metal5 through a partition (net1035 in
+# runs/r022). While the global router runs, TopMetal1 therefore gets tracks at half the pitch and half
+# the capacity (112,744 resources), and region adjustments close the gcell columns over a partition that
+# hold no free track of the real grid. The scratch global routes still put 5 to 10 crossings in such
+# columns, each beside a column with a track. Overflow in gcells of the first global route, half pitch
+# against the real pitch (build grtx): 5 against 39 on back end 7's tree, 61 against 36 on the tree of the
+# scratch back end asfe_x1, so the grid does not settle the overflow, which the detailed router clears in
+# the margins; it is kept because the scratch detailed route of asfe_x1's global route, with the bridges
+# below, ended with no marker.
+# restore_top_tracks puts the real tracks back for the detailed router.
 proc global_route_tracks {} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer TopMetal1]

@@ -10,10 +10,12 @@ switch $::env(ECO_STEP) {
   }
   repair {
     set_routing_resources
+    # Hold below this slack (ns) at the slow or fast corner gets delay cells; sign-off's hold limit is 0.
+    set eco_hold_margin 0.03
     eco_repair {
       partitions_as PAD
       global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/11_eco_congestion.rpt
       partitions_as BLOCK
-    } {-verbose 1 -droute_end_iter 20}
+    } {-verbose 1 -droute_end_iter 20} $eco_hold_margin
   }
 }

@@ -15,7 +15,7 @@ set eco_setup_margin 0.04
 
 proc worst_slacks {} {
   set line {}
-  foreach {check corner} {max slow min fast} {
+  foreach {check corner} {max slow min slow min fast} {
     lappend line [format "%s %s %.3f ns" [expr {$check eq "max" ? "setup" : "hold"}] $corner \
       [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $check]}]]
   }
@@ -42,9 +42,38 @@ proc eco_extract {} {
   }
 }
 
+# HOLD
+# Endpoints whose hold slack at the slow or fast corner on the extracted parasitics lies below margin
+# (ns) get a delay cell in front of their pin, once. The driver's net loses that pin, so its routing is destroyed and
+# routed again with the new net's. Sizing cannot mend hold, and repair_timing -hold needs the global
+# router's trees of the nets it buffers. In the top's scratch back end asfe_x2 two scan-data pins of
+# u_mbist_controller read -0.032 and -0.014 ns after extraction where the global route had read every
+# hold path at +0.096 ns or more.
+proc eco_hold_delays {margin} {
+  set inserted 0
+  set done {}
+  foreach path [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[lsearch -exact $done [get_full_name $pin]] >= 0} {
+      continue
+    }
+    lappend done [get_full_name $pin]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set name eco_hold_[incr inserted]
+    puts [format "hold: %s %.3f ns, delay cell %s" [get_full_name $pin] [get_property $path slack] $name]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name $name -net_name ${name}_net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $inserted
+}
+
 # Second session, on the routed database loaded afresh. end_route is the level's command that ends
-# the incremental global route; route_options go to each detailed route.
-proc eco_repair {end_route route_options} {
+# the incremental global route; route_options go to each detailed route. With a hold_margin, hold
+# endpoints below it get delay cells (eco_hold_delays).
+proc eco_repair {end_route route_options {hold_margin ""}} {
   global build_dir eco_setup_margin
   set markers_before [router_markers $build_dir/10_route_drc.rpt]
   use_signoff_rc {slow fast}
@@ -89,6 +118,9 @@ proc eco_repair {end_route route_options} {
 
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+  if {$hold_margin ne ""} {
+    puts "hold: [eco_hold_delays $hold_margin] delay cells"
+  }
   detailed_placement
   check_placement -verbose
   uplevel #0 $end_route
