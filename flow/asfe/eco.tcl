@@ -12,10 +12,13 @@ switch $::env(ECO_STEP) {
     set_routing_resources
     # Hold below this slack (ns) at the slow or fast corner gets delay cells; sign-off's hold limit is 0.
     set eco_hold_margin 0.03
+    # Register clock-pin slew above this (ns) at the slow corner grows the clock driver. Sign-off's limit
+    # is 150 ps at the typical corner; the slow corner read 1.3 to 1.6 times the typical on the top's leaves.
+    set eco_clock_slew_limit 0.18
     eco_repair {
       partitions_as PAD
       global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/11_eco_congestion.rpt
       partitions_as BLOCK
-    } {-verbose 1 -droute_end_iter 20} $eco_hold_margin
+    } {-verbose 1 -droute_end_iter 20} $eco_hold_margin $eco_clock_slew_limit
   }
 }

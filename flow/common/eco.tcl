@@ -70,10 +70,54 @@ proc eco_hold_delays {margin} {
   return $inserted
 }
 
+# CLOCK-PIN SLEW
+# A buffer that drives register clock pins whose slew at the slow corner on the extracted parasitics
+# exceeds limit (ns) takes the next drive strength, up to sg13g2_buf_16, in up to three rounds. In the top's
+# scratch back end asfe_x2 a sg13g2_buf_4 of the global route's balance drove two gain-schedule read-data
+# registers over 0.152 pF of wire, 194 ps at the typical corner against sign-off's 150 ps.
+proc eco_clock_drivers {limit} {
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $limit} {
+        continue
+      }
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$driver ne ""} {
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {[lsearch -exact $drivers $cell] < 0} {
+          lappend drivers $cell
+          puts [format "clock pin %s %.3f ns, driver %s" [get_full_name $pin] [get_property $pin slew_max] $cell]
+        }
+      }
+    }
+    set changed 0
+    foreach cell $drivers {
+      set master [get_property [get_cells $cell] ref_name]
+      set next [dict get {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+        sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 {}} $master]
+      if {$next eq ""} {
+        puts "clock driver $cell is $master and cannot grow"
+        continue
+      }
+      replace_cell [get_cells $cell] $next
+      puts "clock driver $cell: $master -> $next"
+      incr resized
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $resized
+}
+
 # Second session, on the routed database loaded afresh. end_route is the level's command that ends
 # the incremental global route; route_options go to each detailed route. With a hold_margin, hold
-# endpoints below it get delay cells (eco_hold_delays).
-proc eco_repair {end_route route_options {hold_margin ""}} {
+# endpoints below it get delay cells (eco_hold_delays); with a clock_slew_limit, clock drivers grow
+# (eco_clock_drivers) ahead of the timing repair.
+proc eco_repair {end_route route_options {hold_margin ""} {clock_slew_limit ""}} {
   global build_dir eco_setup_margin
   set markers_before [router_markers $build_dir/10_route_drc.rpt]
   use_signoff_rc {slow fast}
@@ -115,6 +159,9 @@ proc eco_repair {end_route route_options {hold_margin ""}} {
     incr resized
   }
   puts "capacitance: $resized drivers resized"
+  if {$clock_slew_limit ne ""} {
+    puts "clock drivers: [eco_clock_drivers $clock_slew_limit] resized"
+  }
 
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
