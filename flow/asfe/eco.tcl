@@ -13,8 +13,11 @@ switch $::env(ECO_STEP) {
     # Hold below this slack (ns) at the slow or fast corner gets delay cells; sign-off's hold limit is 0.
     set eco_hold_margin 0.03
     # Register clock-pin slew above this (ns) at the slow corner grows the clock driver. Sign-off's limit
-    # is 150 ps at the typical corner; the slow corner read 1.3 to 1.6 times the typical on the top's leaves.
-    set eco_clock_slew_limit 0.18
+    # is 150 ps at the typical corner; the slow corner read 1.3 to 1.6 times the typical on the top's
+    # leaves. With 0.18 ns the gain-schedule leaf of asfe_x4 went from sg13g2_buf_4 through sg13g2_buf_8
+    # (0.192 ns) to sg13g2_buf_16, and its earlier clock took rdata[13]'s setup from the SRAM to -0.003 ns
+    # after extraction; sg13g2_buf_8 gives about 0.12 ns at the typical corner on that leaf.
+    set eco_clock_slew_limit 0.20
     eco_repair {
       partitions_as PAD
       global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/11_eco_congestion.rpt
