@@ -18,10 +18,13 @@ switch $::env(ECO_STEP) {
     # (0.192 ns) to sg13g2_buf_16, and its earlier clock took rdata[13]'s setup from the SRAM to -0.003 ns
     # after extraction; sg13g2_buf_8 gives about 0.12 ns at the typical corner on that leaf.
     set eco_clock_slew_limit 0.20
+    # test_mode is held at 0 in the flow's SDC; sign-off's limit on its pins is 2.507 ns at the slow corner.
+    set eco_slew_cases {2.2 {test_mode 0}}
     eco_repair {
       partitions_as PAD
       global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/11_eco_congestion.rpt
       partitions_as BLOCK
-    } {-verbose 1 -droute_end_iter 20} $eco_hold_margin $eco_clock_slew_limit
+    } {-verbose 1 -droute_end_iter 20} $eco_hold_margin $eco_clock_slew_limit \
+      $eco_slew_cases
   }
 }

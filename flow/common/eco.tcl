@@ -113,11 +113,58 @@ proc eco_clock_drivers {limit} {
   return $resized
 }
 
+# SLEW ON CONSTANT NETS
+# The flow holds some ports constant by case analysis, so the timer computes no slew behind them and
+# repair leaves their nets alone, while sign-off judges their slew against the library's limit all the
+# same. In the top's scratch back end asfe_x5 the test_mode net (a sg13g2_buf_4 at the south-west port
+# driving the four partitions, the band's reset logic and their diodes over about 5 mm) read 2.569 ns at
+# the slow corner against 2.507 ns. With the case analysis of cases (port value ...) lifted, each driver
+# of a load pin over limit (ns) at the slow corner takes the largest size of its cell.
+proc eco_slew_drivers {limit cases} {
+  foreach {port value} $cases {
+    unset_case_analysis [get_ports $port]
+  }
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne "" && [lsearch -exact $drivers [get_full_name [get_cells -of_objects $driver]]] < 0} {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      puts [format "slew: %s %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
+    }
+  }
+  set resized 0
+  foreach cell $drivers {
+    set master [get_property [get_cells $cell] ref_name]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
+      error "cannot size $master of $cell"
+    }
+    set largest [lindex [lsort -integer [lmap lib_cell [get_lib_cells */${stem}*] {
+      set size [string range [get_name $lib_cell] [string length $stem] end]
+      expr {[string is integer -strict $size] ? $size : [continue]}
+    }]] end]
+    if {$largest > $strength} {
+      replace_cell [get_cells $cell] ${stem}$largest
+      puts "slew: $cell $master -> ${stem}$largest"
+      incr resized
+    } else {
+      puts "slew: $cell is $master and cannot grow"
+    }
+  }
+  foreach {port value} $cases {
+    set_case_analysis $value [get_ports $port]
+  }
+  return $resized
+}
+
 # Second session, on the routed database loaded afresh. end_route is the level's command that ends
 # the incremental global route; route_options go to each detailed route. With a hold_margin, hold
 # endpoints below it get delay cells (eco_hold_delays); with a clock_slew_limit, clock drivers grow
-# (eco_clock_drivers) ahead of the timing repair.
-proc eco_repair {end_route route_options {hold_margin ""} {clock_slew_limit ""}} {
+# (eco_clock_drivers) ahead of the timing repair; with slew_cases {limit {port value ...}}, drivers of
+# pins over the limit behind those constant ports grow (eco_slew_drivers).
+proc eco_repair {end_route route_options {hold_margin ""} {clock_slew_limit ""} {slew_cases ""}} {
   global build_dir eco_setup_margin
   set markers_before [router_markers $build_dir/10_route_drc.rpt]
   use_signoff_rc {slow fast}
@@ -161,6 +208,9 @@ proc eco_repair {end_route route_options {hold_margin ""} {clock_slew_limit ""}}
   puts "capacitance: $resized drivers resized"
   if {$clock_slew_limit ne ""} {
     puts "clock drivers: [eco_clock_drivers $clock_slew_limit] resized"
+  }
+  if {$slew_cases ne ""} {
+    puts "slew: [eco_slew_drivers {*}$slew_cases] drivers resized"
   }
 
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
