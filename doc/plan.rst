@@ -394,6 +394,12 @@ Over a partition the top has no horizontal layer: Metal1 to Metal5 are the parti
 - Cells over a partition. Any cell that repair leaves over a partition (a repeater on a net that crosses it on TopMetal1) is moved straight north or south to the nearest row outside it, keeping its x, before the next legalization.
 - Band logic. The band's modules stay inside the band: after global placement and after each legalization that follows a repair, their cells that lie outside are moved three rows inside the band's nearer edge and legalized again. At the band's north-east corner, where the velocity registers, the rate estimator and the north-east bus meet, 39 rate-estimator cells had been legalized into the margin beside u_group1, and 161 nets climbed the east margin there against about 100 higher up.
 
+- TopMetal1 for the global router. The global router reads fewer TopMetal1 resources over a partition than its free tracks give (95,608 on back end 7's tree, where three tracks in each gap would give about 135,000), so it sends u_group0's and u_group3's nets round the margins, and where the margin beside the band's corner is full it has twice taken a net up a TopMetal1 column and back west on Metal5 through u_group1 (net1035 in runs/r022, net1102 in runs/r025). While it runs, TopMetal1 gets tracks at half the pitch and half the capacity, and the real tracks are put back for the detailed router.
+- Bridges. A net whose pins lie below and above one partition and whose global route still runs through it below TopMetal1 gets new guides before the detailed route: a TopMetal1 column over the partition with a free track, the nearest to its pins, joined to each pin's gcell in the pin's own row. Nets that only cut a partition's corner in a straddling gcell are left to the detailed router, which routed them in back ends 7 and 8.
+- Antennas. Repair runs on the global routes (jumpers first, then diodes) with a ratio margin of 30%, before the detailed route, which then routes the diodes' nets with everything else. Rounds after the detailed route take only what is left, because each of them reroutes whole regions: in back end 7 three such rounds took the route from 8 markers to 47 (runs/r022).
+
+- Timing ECO on the routed top. The routed database is extracted as sign-off extracts it, and the ECO stage then grows a clock buffer whose register clock pins read over 0.20 ns of slew at the slow corner (about 0.12 ns at the typical corner on the leaf that needed it, against 150 ps), resizes cells on paths that miss setup by up to 0.04 ns of margin, and puts a delay cell in front of each pin whose hold slack at the slow or fast corner lies below 0.03 ns. On the scratch back end of runs/r025 the extraction read hold -0.053 ns on a scan-data pin where the global route had read at least +0.096 ns, so hold is judged again after extraction.
+
 A margin is 60 um wide, of which the three TopMetal1 stripes (8.2 um each, with their via stacks down to Metal1) take 24.6 um; the rest gives about 70 Metal2 and 70 Metal4 tracks and four TopMetal1 tracks. The east margin carries the north-east bus (32 read-data bits, two response bits and 17 velocity bits), the port registers' clock, scan, reset and enable nets of u_group0 and u_group1, and the south-edge scan outputs on the other side of the band; the west margin the AHB-Lite inputs and the test inputs.
 
 The chip grid feeds each rail at x = W/6, W/2 and 5W/6 on the north and south edge straps, six points per rail. The architecture estimated 90 to 120 um of stripe per rail across a partition for the top's 1.2%. The partition stripes give 303 um, about three times that, because their pitch is set by the top's signal tracks rather than by the drop.
@@ -420,7 +426,7 @@ The top's clk_smp structure has one root and two trunks. The root is the clk_smp
 - Delay buffers (sg13g2_buf_4, about 0.15 ns each at the slow corner with their wire) stand in front of each partition pin. The tree stage places them from placement estimates.
 - The top's registers are balanced among themselves in groups, a group being the registers that one cell drives. At the tree stage, on placement parasitics, every group earlier than the latest less 0.05 ns gets up to three delay buffers in front of its register pins, in up to six rounds. Once the nets are globally routed the groups spread again (0.225 ns after the tree, 0.648 ns on the global routes in back end 6, the band late and the margins beside u_group3 early), so there the groups later than the mean first lose delay buffers from the tree stage, and then the early groups get new ones in two rounds.
 - Once the nets are globally routed, the balance is measured again on routed parasitics at the slow corner. A partition that comes out late first loses delay buffers, keeping one in front of its pin to drive the long net. Then the latest of the four partitions and the top registers sets the target, and every earlier one gets delay buffers: a partition at its clock pin, the top registers at the root of their trunk, and the SRAM clock pins together with the top registers. Up to three rounds run, each followed by an incremental global route.
-- clk_fab and tck have their own small trees. The TAP's registers are kept in the band with the rest of the band's logic, so the tck tree never crosses a partition.
+- clk_fab and tck have their own small trees. The TAP's registers are kept in the band with the rest of the band's logic, so the tck tree never crosses a partition. Both trees have too few registers for the builder's clusters, so an H-tree buffer can drive registers spread along the band: in back end 7 a sg13g2_buf_16 of tck drove six TAP registers over 0.214 pF of wire, 156 ps of clock-pin slew at the typical corner against 150 ps (runs/r022). The tree stage therefore splits each leaf of these two clocks whose registers lie more than 100 um apart along x into groups of at most 100 um, each behind its own sg13g2_buf_4, and hold on the added delay is repaired with the rest.
 
 Each partition has eight scan chains of 261 or 262 flops, stitched by location. The top threads them through u_group0 to u_group3 in the RTL, so top chains 0 to 7 cross all four partitions, and it adds chain 8 (its clk_smp registers), chain 9 (clk_fab) and chain 10 (tck), so no chain mixes clocks. No chain ends on a synchronizer's first stage, and no lock-up latch is needed inside a partition because every flop there is on the same clock edge. The TAP's falling-edge tdo register sits second in chain 10, after one rising-edge flop. It takes that flop's bit half a cycle after it was launched and passes it on half a cycle later, so the chain has one shift cycle fewer than flops and needs no lock-up latch. At the head of the chain it took scan_in at the falling edge, which the scan port's budget of half a period leaves no time for.
 

@@ -326,3 +326,13 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - 
      - 46.8 mW and 217.7 mW
      - r024_power_virus_and_ir.rst
+   * - top back end 8 (scratch builds asfe_x1 to asfe_x6): TopMetal1 for the global router, bridges, antennas on the global routes, test-clock leaves split, hold, clock-driver and test_mode slew steps in the ECO
+     - asfe
+     - finished and streamed (asfe_x5), sign-off checks on it
+     - +0.041
+     - 0.000
+     - +0.044
+     - 61 gcells at the first global route
+     - 0 router markers, 0 antenna nets; sign-off: slack passes, electrical fails on test_mode's slew (2.569 against 2.507 ns)
+     - 227,092 um2 of cells (asfe_x2)
+     - r025_top_back_end_8.rst
