@@ -1,7 +1,7 @@
 Top back end 8: TopMetal1 for the global router, bridges over a partition, antennas on the global routes, wide test-clock leaves split
 =====================================================================================================================================
 
-Scratch builds from the stitched database of release run 1 (build/asfe of runs/r023_release_run_1.rst, the same layout as back end 7), on the signed-off partition's views. The stages were run with the scripts directly, each from a copy of the flow taken when it started: asfe_x1 (tree, global route and route of commit e8482f3 with the tree, global-route and route changes as first written), asfe_x2 (global route, route, ECO and finish of commit 1d72925 on asfe_x1's tree, antenna margin 30%), and asfe_x3, asfe_x4 and asfe_x5 (the ECO and finish of commits 96c0e9e, 0ca521f and 5e13bd5 on asfe_x2's route; asfe_x3 was stopped in its detailed route once asfe_x4 had started). Global-route trials without routing ran in build grtx. None of these builds is a release: release run 2 (runs/r026_release_run_2.rst) rebuilds both levels from a clean checkout of commit 5e13bd5. Three earlier starts of it, on commits 1d72925, 96c0e9e and 0ca521f, were stopped within their partition build when the scratch builds below showed the next fault.
+Scratch builds from the stitched database of release run 1 (build/asfe of runs/r023_release_run_1.rst, the same layout as back end 7), on the signed-off partition's views. The stages were run with the scripts directly, each from a copy of the flow taken when it started: asfe_x1 (tree, global route and route of commit e8482f3 with the tree, global-route and route changes as first written), asfe_x2 (global route, route, ECO and finish of commit 1d72925 on asfe_x1's tree, antenna margin 30%), and asfe_x3, asfe_x4 and asfe_x5 (the ECO and finish of commits 96c0e9e, 0ca521f and 5e13bd5 on asfe_x2's route; asfe_x3 was stopped in its detailed route once asfe_x4 had started). Global-route trials without routing ran in build grtx. None of these builds is a release: release run 2 (runs/r026_release_run_2.rst) rebuilds both levels from a clean checkout of commit a328f42, whose flow is that of commit d6f4cd8. Four earlier starts of it were stopped within their partition build: those on commits 1d72925, 96c0e9e and 0ca521f when the scratch builds below showed the next fault, and the one on commit d6f4cd8 when the machine was restarted. The scratch builds were lost with that restart; their figures here are from their logs and reports as read before it.
 
 Causes read from back end 7
 ---------------------------
@@ -195,4 +195,4 @@ The ECO of commit d6f4cd8 on asfe_x2's route: besides the clock driver (sg13g2_b
 
 The flat sample-clock skew, scripts/clock_skew.tcl on asfe_x5's sign-off netlist and SPEFs with the signed-off partition's (make check-clock-skew SIGNOFF_RUN=build/x5_run), read 0.688 ns at the slow corner, 0.416 ns typical and 0.303 ns fast, against 0.7 ns: the latest sinks are u_group1's capture-buffer clocks, whose partition clock nets came out slower on the extraction than on the global routes (partitions +0.217 to +0.353 ns from the top registers' mean at the slow corner in asfe_x2's report, against +0.003 to +0.086 ns at global route). This is the smallest margin left among the top's figures.
 
-Release run 2 (runs/r026_release_run_2.rst) runs the flow of commit d6f4cd8 from a clean checkout.
+Release run 2 (runs/r026_release_run_2.rst) runs the flow of commit d6f4cd8 from a clean checkout of commit a328f42.

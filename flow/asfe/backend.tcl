@@ -97,50 +97,29 @@ proc align_top_tracks {} {
 # TopMetal1 resources, where three free tracks in each gap between stripes would give about 135,000, and
 # it sent nets round the margins or, with no room left there, on Metal5 through a partition (net1035 in
 # runs/r022). While the global router runs, TopMetal1 therefore gets tracks at half the pitch and half
-# the capacity (112,744 resources), and region adjustments close the gcell columns over a partition that
-# hold no free track of the real grid. The scratch global routes still put 5 to 10 crossings in such
-# columns, each beside a column with a track. Overflow in gcells of the first global route, half pitch
-# against the real pitch (build grtx): 5 against 39 on back end 7's tree, 61 against 36 on the tree of the
-# scratch back end asfe_x1, so the grid does not settle the overflow, which the detailed router clears in
-# the margins; it is kept because the scratch detailed route of asfe_x1's global route, with the bridges
-# below, ended with no marker.
+# the capacity (112,744 resources). Overflow in gcells of the first global route, half pitch against the
+# real pitch (build grtx): 5 against 39 on back end 7's tree, 61 against 36 on the tree of the scratch
+# back end asfe_x1, so the grid does not settle the overflow, which the detailed router clears in the
+# margins; it is kept because the scratch detailed route of asfe_x1's global route, with the bridges
+# below, ended with no marker, and release run 2's global route ended with 3 gcells of overflow.
+# The half-pitch grid also counts a track in the gcell columns over a partition that hold none of the
+# real grid, and release run 2's global route put 4 nets over each of u_group1 and u_group2 in such
+# columns, which the detailed router moved to the free track beside them. Closing those columns was
+# tried twice: regions one gcell wide closed nothing, since the global router leaves the first and last
+# gcell column of a region at its capacity when the adjustment is 1.0 (it scales their partial
+# reduction by one less the adjustment); regions reaching into the neighbouring columns did close them,
+# and on release run 2's tree raised the overflow from 3 gcells to 61, 25 of them over the partitions
+# (scratch global route g3). So the columns stay open.
 # restore_top_tracks puts the real tracks back for the detailed router.
 proc global_route_tracks {} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer TopMetal1]
   set tracks [[$block findTrackGrid $layer] getGridX]
-  # The gcell grid exists only once the global router has run; its width is checked then.
-  set width [ord::microns_to_dbu $::gcell_width]
-  set columns {}
-  for {set column 0} {$column < [[$block getDieArea] xMax]} {incr column $width} {
-    lappend columns $column
-  }
-  set closed 0
-  foreach group [$block getInsts] {
-    if {[[$group getMaster] getName] ne "track_group"} {
-      continue
-    }
-    set box [$group getBBox]
-    set free [free_top_tracks $group]
-    set margin [ord::microns_to_dbu 0.5]
-    foreach column $columns {
-      if {$column + $width <= [$box xMin] || $column >= [$box xMax]} {
-        continue
-      }
-      set held [llength [lmap track $free {expr {$track >= $column && $track < $column + $width ? $track : [continue]}}]]
-      if {!$held} {
-        set_global_routing_region_adjustment [list [ord::dbu_to_microns [expr {$column + $margin}]] \
-          [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [expr {$column + $width - $margin}]] \
-          [ord::dbu_to_microns [$box yMax]]] -layer TopMetal1 -adjustment 1.0
-        incr closed
-      }
-    }
-  }
   set offset [expr {[lindex $tracks 0] % [ord::microns_to_dbu 1.64]}]
   odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
   make_tracks TopMetal1 -x_offset [ord::dbu_to_microns $offset] -x_pitch 1.64 -y_offset 1.64 -y_pitch 3.28
   set_global_routing_layer_adjustment TopMetal1 0.5
-  puts "TopMetal1 for the global router: half pitch, $closed gcell columns without a free track closed"
+  puts "TopMetal1 for the global router: half pitch"
 }
 
 # Nets whose global route runs on a layer below TopMetal1 in a gcell inside a partition, which the
@@ -179,43 +158,17 @@ proc nets_through_partitions {} {
 # router, which routed them in back end 7.
 proc bridge_nets_through_partitions {} {
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set top [$tech findLayer TopMetal1]
-  set width [ord::microns_to_dbu $::gcell_width]
-  set layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {$tech findLayer $name}]
   set bridged {}
   foreach name [nets_through_partitions] {
     set net [$block findNet $name]
-    set points {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      lappend points [list $x $y]
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend points [list [$box xCenter] [$box yCenter]]
-    }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set crossed ""
-    foreach group [$block getInsts] {
-      if {[[$group getMaster] getName] ne "track_group"} {
-        continue
-      }
-      set box [$group getBBox]
-      set below [llength [lmap y $ys {expr {$y < [$box yMin] ? $y : [continue]}}]]
-      set above [llength [lmap y $ys {expr {$y > [$box yMax] ? $y : [continue]}}]]
-      if {$below && $above && $below + $above == [llength $ys] && \
-        [tcl::mathfunc::min {*}$xs] > [$box xMin] && [tcl::mathfunc::max {*}$xs] < [$box xMax]} {
-        set crossed $group
-      }
-    }
+    set points [net_points $net]
+    set crossed [crossed_partition $points]
     if {$crossed eq ""} {
       puts "bridge: $name does not cross one partition from below to above, left to the detailed router"
       continue
     }
     set box [$crossed getBBox]
-    set target [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set target [median_x $points]
     set column ""
     foreach candidate [lsort -integer -command [list column_distance $target] [top_free_columns $crossed]] {
       if {[column_crossings $candidate $box] < [dict get $::top_free_tracks $crossed $candidate]} {
@@ -227,30 +180,179 @@ proc bridge_nets_through_partitions {} {
       puts "bridge: no free TopMetal1 column over [$crossed getName] for $name"
       continue
     }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    set rows {}
-    foreach point $points {
-      lassign $point x y
-      set left [expr {$x / $width * $width}]
-      set bottom [expr {$y / $width * $width}]
-      lappend rows $bottom
-      for {set index 0} {$index < 6} {incr index} {
-        add_guide $net [lindex $layers $index] [lindex $layers [expr {min($index + 1, 5)}]] \
-          $left $bottom [expr {$left + $width}] [expr {$bottom + $width}]
-      }
-      add_guide $net [lindex $layers 4] $top [expr {min($left, $column)}] $bottom \
-        [expr {max($left, $column) + $width}] [expr {$bottom + $width}]
-      add_guide $net $top $top $column $bottom [expr {$column + $width}] [expr {$bottom + $width}]
-    }
-    add_guide $net $top $top $column [tcl::mathfunc::min {*}$rows] [expr {$column + $width}] \
-      [expr {[tcl::mathfunc::max {*}$rows] + $width}]
+    bridge_guides $net $points $column
     dict incr ::top_column_use $column
     lappend bridged $name
     puts [format "bridge: %s over %s on TopMetal1 at x = %.1f um" $name [$crossed getName] [ord::dbu_to_microns $column]]
   }
   return $bridged
+}
+
+# A clock net with the tree's non-default rule keeps 3.28 um from other TopMetal1 wires, twice the
+# layer's spacing, so over a partition it fits only on the middle track of a gap between two stripes
+# and takes the whole gap. The global router counts it as one track: in release run 2 it put the
+# clk_fab root (net2530) into the gap at x = 515 to 527 um over u_group1 beside two other nets, and the
+# detailed router left 36 markers on it and its neighbours after 20 iterations. Each such net crossing
+# a partition gets new guides on the middle track of the gap that no other net crosses and that adds
+# the least wire along its pin rows.
+proc bridge_rule_nets {} {
+  set block [ord::get_db_block]
+  set top [[ord::get_db_tech] findLayer TopMetal1]
+  set width [ord::microns_to_dbu $::gcell_width]
+  set bridged {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set points [net_points $net]
+    set crossed [crossed_partition $points]
+    if {$crossed eq ""} {
+      continue
+    }
+    set box [$crossed getBBox]
+    set over 0
+    foreach guide [$net getGuides] {
+      set shape [$guide getBox]
+      if {[$guide getLayer] eq $top && [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
+        set over 1
+      }
+    }
+    if {!$over} {
+      continue
+    }
+    # Gaps as runs of free tracks of the real grid, and the nets that cross the partition in a gcell
+    # column touching each gap.
+    set used {}
+    foreach other [$block getNets] {
+      if {$other eq $net} {
+        continue
+      }
+      foreach guide [$other getGuides] {
+        set shape [$guide getBox]
+        if {[$guide getLayer] eq $top && [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
+          lappend used [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+    set pitch [ord::microns_to_dbu 3.28]
+    set gaps {}
+    set run {}
+    foreach track [free_top_tracks $crossed] {
+      if {[llength $run] && $track - [lindex $run end] != $pitch} {
+        lappend gaps $run
+        set run {}
+      }
+      lappend run $track
+    }
+    lappend gaps $run
+    set best ""
+    set best_length 0
+    foreach gap $gaps {
+      if {[llength $gap] < 3} {
+        continue
+      }
+      set left [expr {[lindex $gap 0] - $pitch}]
+      set right [expr {[lindex $gap end] + $pitch}]
+      set busy 0
+      foreach span $used {
+        if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+          set busy 1
+          break
+        }
+      }
+      if {$busy} {
+        continue
+      }
+      # The gap that adds the least wire along the pin rows.
+      set middle [lindex $gap [expr {[llength $gap] / 2}]]
+      set length 0
+      foreach point $points {
+        incr length [expr {abs($middle - [lindex $point 0])}]
+      }
+      if {$best eq "" || $length < $best_length} {
+        set best $middle
+        set best_length $length
+      }
+    }
+    if {$best eq ""} {
+      puts "bridge: no free gap over [$crossed getName] for the rule net [$net getName]"
+      continue
+    }
+    set column [expr {$best / $width * $width}]
+    bridge_guides $net $points $column
+    lappend bridged [$net getName]
+    puts [format "bridge: rule net %s over %s on the TopMetal1 track at x = %.2f um" [$net getName] \
+      [$crossed getName] [ord::dbu_to_microns $best]]
+  }
+  return $bridged
+}
+
+# Pin positions of a net: instance pins at their average, ports at their centre.
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xCenter] [$box yCenter]]
+  }
+  return $points
+}
+
+proc median_x {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  return [lindex $xs [expr {[llength $xs] / 2}]]
+}
+
+# The partition whose box lies between a net's pins, all of them below or above it and within its
+# width, or "" for none.
+proc crossed_partition {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set crossed ""
+  foreach group [[ord::get_db_block] getInsts] {
+    if {[[$group getMaster] getName] ne "track_group"} {
+      continue
+    }
+    set box [$group getBBox]
+    set below [llength [lmap y $ys {expr {$y < [$box yMin] ? $y : [continue]}}]]
+    set above [llength [lmap y $ys {expr {$y > [$box yMax] ? $y : [continue]}}]]
+    if {$below && $above && $below + $above == [llength $ys] && \
+      [tcl::mathfunc::min {*}$xs] > [$box xMin] && [tcl::mathfunc::max {*}$xs] < [$box xMax]} {
+      set crossed $group
+    }
+  }
+  return $crossed
+}
+
+# New guides for a net over a partition: each pin's gcell on every layer, Metal5 in the pin's row to the
+# column, and TopMetal1 in the column from the lowest pin row to the highest.
+proc bridge_guides {net points column} {
+  set tech [ord::get_db_tech]
+  set top [$tech findLayer TopMetal1]
+  set width [ord::microns_to_dbu $::gcell_width]
+  set layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {$tech findLayer $name}]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set rows {}
+  foreach point $points {
+    lassign $point x y
+    set left [expr {$x / $width * $width}]
+    set bottom [expr {$y / $width * $width}]
+    lappend rows $bottom
+    for {set index 0} {$index < 6} {incr index} {
+      add_guide $net [lindex $layers $index] [lindex $layers [expr {min($index + 1, 5)}]] \
+        $left $bottom [expr {$left + $width}] [expr {$bottom + $width}]
+    }
+    add_guide $net [lindex $layers 4] $top [expr {min($left, $column)}] $bottom \
+      [expr {max($left, $column) + $width}] [expr {$bottom + $width}]
+    add_guide $net $top $top $column $bottom [expr {$column + $width}] [expr {$bottom + $width}]
+  }
+  add_guide $net $top $top $column [tcl::mathfunc::min {*}$rows] [expr {$column + $width}] \
+    [expr {[tcl::mathfunc::max {*}$rows] + $width}]
 }
 
 proc add_guide {net layer via x1 y1 x2 y2} {
@@ -263,7 +365,7 @@ proc column_distance {target a b} {
 }
 
 # Gcell columns over a partition that hold a free track of the real TopMetal1 grid, with their track
-# counts in ::top_free_tracks, as global_route_tracks finds them.
+# counts in ::top_free_tracks.
 proc top_free_columns {group} {
   if {![info exists ::top_free_tracks] || ![dict exists $::top_free_tracks $group]} {
     set width [ord::microns_to_dbu $::gcell_width]

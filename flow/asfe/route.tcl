@@ -8,6 +8,7 @@ if {![grt::have_routes]} {
 
 # GUIDES THROUGH A PARTITION
 puts "nets bridged over a partition: [llength [bridge_nets_through_partitions]]"
+puts "rule nets given a gap of their own over a partition: [llength [bridge_rule_nets]]"
 
 # DETAILED ROUTE
 # The first pass stalled near 300 violations from its ninth iteration on, so the router stops at 20
