@@ -408,7 +408,7 @@ The chip grid feeds each rail at x = W/6, W/2 and 5W/6 on the north and south ed
 Grid against the sign-off drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off runs under the power virus (runs/r024_power_virus_and_ir.rst, from release run 1) measure how much of each share the grid uses.
+The sign-off runs under the power virus (runs/r024_power_virus_and_ir.rst, from release run 1; release run 2 in runs/r026 gives the same figures within 0.003 percentage points) measure how much of each share the grid uses.
 
 - Partition: 1.18 mV (VDD) and 1.36 mV (VSS) at 46.8 mW, 0.098% and 0.114% of 1.2 V against its 0.4%, a quarter of the share. The estimate above (0.45 mV in rails and stacks) was a third of that; the rest is the drop along the TopMetal1 stripes from the partition's edges to its middle and the current of the capture buffers' pin buffers, which is where the worst VSS cell sits. The stripes' pitch, set by the top's signal tracks, leaves the margin: the share would allow about four times the drop.
 - Top: 1.51 mV (VDD) and 1.42 mV (VSS) at 217.7 mW with the six taps per rail, 0.126% and 0.118% against 1.2%, a tenth of the share. The worst cells are margin clock buffers near the middle of the die's height, farthest along the stripes from the north and south straps. The margin is in the 328 um of TopMetal1 per rail across the die and the 10 um TopMetal2 straps every 100 um; the current crosses 1.65 mm from each edge to the middle in the stripes, as the architecture expected.
@@ -427,6 +427,7 @@ The top's clk_smp structure has one root and two trunks. The root is the clk_smp
 - Delay buffers (sg13g2_buf_4, about 0.15 ns each at the slow corner with their wire) stand in front of each partition pin. The tree stage places them from placement estimates.
 - The top's registers are balanced among themselves in groups, a group being the registers that one cell drives. At the tree stage, on placement parasitics, every group earlier than the latest less 0.05 ns gets up to three delay buffers in front of its register pins, in up to six rounds. Once the nets are globally routed the groups spread again (0.225 ns after the tree, 0.648 ns on the global routes in back end 6, the band late and the margins beside u_group3 early), so there the groups later than the mean first lose delay buffers from the tree stage, and then the early groups get new ones in two rounds.
 - Once the nets are globally routed, the balance is measured again on routed parasitics at the slow corner. A partition that comes out late first loses delay buffers, keeping one in front of its pin to drive the long net. Then the latest of the four partitions and the top registers sets the target, and every earlier one gets delay buffers: a partition at its clock pin, the top registers at the root of their trunk, and the SRAM clock pins together with the top registers. Up to three rounds run, each followed by an incremental global route.
+- The balance is struck on global-route parasitics, and the extraction moves it. In release run 2 the top registers' clock arrival at the slow corner read mean 3.984 ns on the global routes and 3.653 ns on the finished database, while the partitions' registers moved from +0.008 to +0.104 ns to +0.238 to +0.347 ns from the top mean. On the path to adc_q[20] the same 24 buffer stages take 4.097 ns on the global routes and 3.494 ns extracted: the global-route estimate overstates the capacitance of the top's long clock nets by about 25 to 30% (runs/r026_release_run_2.rst). The flat skew came out 0.847 ns at the slow corner against 0.7 ns, and flat hold -0.002 ns on the ADC port registers into u_group0. Balancing again on the extracted database, or an estimate calibrated against it, is still to be built.
 - clk_fab and tck have their own small trees. The TAP's registers are kept in the band with the rest of the band's logic, so the tck tree never crosses a partition. Both trees have too few registers for the builder's clusters, so an H-tree buffer can drive registers spread along the band: in back end 7 a sg13g2_buf_16 of tck drove six TAP registers over 0.214 pF of wire, 156 ps of clock-pin slew at the typical corner against 150 ps (runs/r022). The tree stage therefore splits each leaf of these two clocks whose registers lie more than 100 um apart along x into groups of at most 100 um, each behind its own sg13g2_buf_4, and hold on the added delay is repaired with the rest.
 
 Each partition has eight scan chains of 261 or 262 flops, stitched by location. The top threads them through u_group0 to u_group3 in the RTL, so top chains 0 to 7 cross all four partitions, and it adds chain 8 (its clk_smp registers), chain 9 (clk_fab) and chain 10 (tck), so no chain mixes clocks. No chain ends on a synchronizer's first stage, and no lock-up latch is needed inside a partition because every flop there is on the same clock edge. The TAP's falling-edge tdo register sits second in chain 10, after one rising-edge flop. It takes that flop's bit half a cycle after it was launched and passes it on half a cycle later, so the chain has one shift cycle fewer than flops and needs no lock-up latch. At the head of the chain it took scan_in at the falling edge, which the scan port's budget of half a period leaves no time for.

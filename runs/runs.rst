@@ -336,3 +336,23 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - 0 router markers, 0 antenna nets; sign-off: slack passes, electrical fails on test_mode's slew (2.569 against 2.507 ns)
      - 227,092 um2 of cells (asfe_x2)
      - r025_top_back_end_8.rst
+   * - release run 2, make signoff from a clean checkout of a328f42
+     - both
+     - sign-off and own checks
+     - +0.176 (track_group), +0.028 (asfe)
+     - 0.000
+     - +0.020 (track_group), +0.035 (asfe)
+     - 3 gcells, none over a partition
+     - track_group SIGNOFF PASS; asfe: 2 shorts and 1 LVS short on net1067 beside the clk_fab root net; flat skew 0.847 ns and flat hold -0.002 ns at the slow corner
+     - 55.4% partition utilization
+     - r026_release_run_2.rst
+   * - scratch route asfe_r2: commit 31eab3c's route, ECO and finish on release run 2's global route, sign-off checks on it
+     - asfe
+     - finished and streamed
+     - +0.030
+     - 0.000
+     - +0.034
+     - 3 gcells (the same global route)
+     - 0 router markers; routing, LVS, DRC, slack, electrical, clocks pass; 1 antenna net (341.86 against 200)
+     - 
+     - r026_release_run_2.rst
