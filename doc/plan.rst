@@ -143,7 +143,7 @@ These fix the cycles that a cycle-exact model needs.
 
 - The coefficient register and the accumulator register P refer to the same window. take (enable and P < 1.0) and mu are formed from P in that cycle and go straight into Horner step 1. mu and the valid bit travel with H1 and H2. An output taken in cycle t is in the partition output register in cycle t + 4.
 - The slicer register (cycle 10) takes y, d and valid from the partition output register in every cycle. In a cycle in which it holds a valid output, e is formed from it and from y' and d', and the next edge loads e with its valid (cycle 11) and loads y' and d' from the slicer register. So y' and d' change only on outputs and always hold the output before the one in the slicer register.
-- E and Z are loaded at the same edge as e, from the slicer register (cycle 11). The slicer register also holds |eps|, formed before its edge from y, d and the value of L that the register of SLICER_LEVEL will hold after that edge, so E sees exactly the |eps| of the output in the slicer register. The lock state is loaded from E in every cycle (cycle 12). det_lock in the partition output register is the lock state of the previous cycle.
+- E and Z are loaded at the same edge as e, from the slicer register (cycle 11). The slicer register also holds ``|eps|``, formed before its edge from y, d and the value of L that the register of SLICER_LEVEL will hold after that edge, so E sees exactly the ``|eps|`` of the output in the slicer register. The lock state is loaded from E in every cycle (cycle 12). det_lock in the partition output register is the lock state of the previous cycle.
 - S is formed in the accumulator's cycle from the partition input register of ctl_spacing and the K register. K from an output taken at P in cycle t first acts on P in cycle t + 9. ctl_spacing and the gain codes are registered at the partition input, ki as a one-hot select of its shift (bit n-1 for code n, none for code 0).
 - While a lane's enable is 0, P, Pk, I, K, y', d', Z and the lock state are held at 0 and E at 4095, and no output is taken. Outputs already in the Horner pipeline still come out, so det_valid can be 1 up to three cycles after enable falls. The input, window, coefficient and Horner registers are not cleared, and once the lane clock is gated (16 cycles after enable falls) they keep their last values. The first output after enable rises is taken at mu = 0 in that cycle, and outputs are defined by the samples from the fourth cycle after it on.
 
