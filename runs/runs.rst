@@ -356,3 +356,13 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - 0 router markers; routing, LVS, DRC, slack, electrical, clocks pass; 1 antenna net (341.86 against 200)
      - 
      - r026_release_run_2.rst
+   * - scratch ECO asfe_b1: clock balance on the extracted route, then the timing repair, on asfe_r2's routed database
+     - asfe
+     - ECO
+     - +0.036 (flow estimate after the ECO)
+     - 0.000
+     - +0.040
+     - n/a
+     - 0 router markers after the balance and after the repair; flat estimate 0.469 ns at the slow corner (0.802 before)
+     - 
+     - r027_clock_balance_eco.rst

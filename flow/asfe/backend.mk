@@ -75,7 +75,10 @@ $(ASFE_BUILD)/10_route.odb: $(ASFE_BUILD)/stamps/10_route
 $(ASFE_BUILD)/stamps/11_eco: $(ASFE_BUILD)/10_route.odb FORCE
 	STAMP_SETTINGS="$(ASFE_TOOLS)" $(STAMP) $@ $< $(ASFE_BACKEND) flow/common/signoff_rc.tcl flow/common/eco.tcl \
 	  $(ASFE_FLOW)/eco.tcl
+# The clock balance on the extracted route (10_balance.odb) comes first, then the repair on its extraction.
 $(ASFE_BUILD)/11_eco.odb: $(ASFE_BUILD)/stamps/11_eco
+	ECO_STEP=balance_extract $(ASFE_BACKEND_OPENROAD) -log $(ASFE_BUILD)/logs/11_eco_balance_extract.log $(ASFE_FLOW)/eco.tcl
+	ECO_STEP=balance $(ASFE_BACKEND_OPENROAD) -log $(ASFE_BUILD)/logs/11_eco_balance.log $(ASFE_FLOW)/eco.tcl
 	ECO_STEP=extract $(ASFE_BACKEND_OPENROAD) -log $(ASFE_BUILD)/logs/11_eco_extract.log $(ASFE_FLOW)/eco.tcl
 	ECO_STEP=repair $(ASFE_BACKEND_OPENROAD) -log $(ASFE_BUILD)/logs/11_eco_repair.log $(ASFE_FLOW)/eco.tcl
 

@@ -1,14 +1,114 @@
 # TIMING ECO ON THE ROUTED DATABASE (flow/common/eco.tcl), in the session that ECO_STEP names.
 # The global router sees each partition as a pad while it runs, as at global route.
+# balance_extract and balance work on 10_route.odb and write 10_balance.odb; extract and repair work
+# on 10_balance.odb and write 11_eco.odb.
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] ../common/eco.tcl]
 
-load_routed_stage 10_route.odb
+proc eco_end_route {} {
+  partitions_as PAD
+  global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/11_eco_congestion.rpt
+  partitions_as BLOCK
+}
+
+# CLOCK BALANCE ON THE EXTRACTED ROUTE
+# The global-route stage balances the top's register groups against the partitions on global-route
+# parasitics, which overstate the top's clock nets by different amounts: in release run 2 (runs/r026) each
+# group of top registers came out 0.17 to 0.58 ns earlier after extraction (0.33 ns on average), the
+# partitions' pins only about 0.09 ns, so the partitions' registers were clocked 0.24 to 0.35 ns after the
+# top mean and the top registers spread over 0.51 ns (0.20 ns on the global routes). A uniform scale of the
+# estimate cannot follow that: at 0.7 times its capacitance the global routes read a 0.27 ns spread.
+# On the extracted route, every group of top registers clocked more than half a step before the top mean
+# first gets delay buffers in front of its clock pins, up to three; then the whole top tree, at its root
+# buffer's input, and the SRAM's clock pins with it, get as many buffers as bring the top mean to the
+# partitions' mean less the tolerance. The partitions' own delay chains stay as they are.
+proc eco_clock_balance {spef_folder} {
+  global balance_tolerance
+  set leaf_step 0.13    ;# ns, one leaf delay buffer at the slow corner on routed parasitics
+  set root_step 0.15    ;# ns, one delay buffer in front of the root buffer or an SRAM clock pin
+  use_signoff_rc {slow fast}
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_folder/$corner.spef
+  }
+  puts "clock before the balance:"
+  puts [join [clock_report] \n]
+  set balance [dict get [clock_balance] slow]
+  lassign [dict get $balance top] low mean high
+  set offset 0.0
+  foreach group {u_group0 u_group1 u_group2 u_group3} {
+    set offset [expr {$offset + [lindex [dict get $balance $group] 1] / 4.0}]
+  }
+  set register_root [get_pins -quiet clkbuf_regs_0_clk_smp/A]
+  if {[llength $register_root] != 1} {
+    error "the top register tree has no root buffer clkbuf_regs_0_clk_smp"
+  }
+
+  set additions {}
+  set delayed 0
+  dict for {driver group} [leaf_groups] {
+    lassign $group arrival sinks
+    set count [expr {min(3, int(round(($mean - $arrival) / $leaf_step)))}]
+    if {$count > 0} {
+      lappend additions $sinks $count
+      incr delayed
+    }
+  }
+  set root_count [expr {max(0, int(round(($offset - $balance_tolerance) / $root_step)))}]
+  if {$root_count > 0} {
+    lappend additions [get_full_name $register_root] $root_count
+    foreach pin [get_pins u_gain_schedule/u_ram/u_macro/A*CLK] {
+      lappend additions [get_full_name $pin] $root_count
+    }
+  }
+  puts [format "clock balance: top mean %.3f ns, partitions %+.3f ns from it, %d groups delayed, %d buffers at the root" \
+    $mean $offset $delayed $root_count]
+
+  # Each net that loses its clock pins to a new buffer loses its wire, and is routed again with the new nets.
+  set nets {}
+  foreach {pins count} $additions {
+    foreach net [get_nets -of_objects [get_pins $pins]] {
+      lappend nets [sta::sta_to_db_net $net]
+    }
+  }
+  global_route -start_incremental
+  foreach {pins count} $additions {
+    delay_pin $pins $count eco
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [expr {[llength $additions] / 2}]
+}
+
 switch $::env(ECO_STEP) {
+  balance_extract {
+    load_routed_stage 10_route.odb
+    eco_extract $build_dir/eco_balance
+  }
+  balance {
+    load_routed_stage 10_route.odb
+    set_routing_resources
+    puts "clock delay chains added: [eco_clock_balance $build_dir/eco_balance]"
+    detailed_placement
+    check_placement -verbose
+    eco_end_route
+    detailed_route -output_drc $build_dir/10_balance_drc.rpt -verbose 1 -droute_end_iter 20
+    if {![design_is_routed]} {
+      error "design has unrouted nets after the clock balance"
+    }
+    puts "router markers [router_markers $build_dir/10_balance_drc.rpt]"
+    global_connect
+    check_supplies
+    write_db $build_dir/10_balance.odb
+  }
   extract {
+    load_routed_stage 10_balance.odb
     eco_extract
   }
   repair {
+    load_routed_stage 10_balance.odb
     set_routing_resources
     # Hold below this slack (ns) at the slow or fast corner gets delay cells; sign-off's hold limit is 0.
     set eco_hold_margin 0.03
@@ -20,11 +120,10 @@ switch $::env(ECO_STEP) {
     set eco_clock_slew_limit 0.20
     # test_mode is held at 0 in the flow's SDC; sign-off's limit on its pins is 2.507 ns at the slow corner.
     set eco_slew_cases {2.2 {test_mode 0}}
-    eco_repair {
-      partitions_as PAD
-      global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/11_eco_congestion.rpt
-      partitions_as BLOCK
-    } {-verbose 1 -droute_end_iter 20} $eco_hold_margin $eco_clock_slew_limit \
+    eco_repair eco_end_route {-verbose 1 -droute_end_iter 20} $eco_hold_margin $eco_clock_slew_limit \
       $eco_slew_cases
+  }
+  default {
+    error "unknown ECO_STEP $::env(ECO_STEP)"
   }
 }

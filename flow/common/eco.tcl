@@ -29,16 +29,19 @@ proc router_markers {report} {
   return $markers
 }
 
-# First session, on the loaded routed database.
-proc eco_extract {} {
+# First session, on the loaded routed database. The SPEFs go to folder, eco under the build by default.
+proc eco_extract {{folder ""}} {
   global build_dir platform_dir
+  if {$folder eq ""} {
+    set folder $build_dir/eco
+  }
   use_signoff_rc {slow fast}
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  file mkdir $build_dir/eco
-  write_spef $build_dir/eco/nominal.spef
+  file mkdir $folder
+  write_spef $folder/nominal.spef
   foreach corner {slow fast} {
-    write_corner_spef $build_dir/eco/nominal.spef $corner $build_dir/eco/$corner.spef
+    write_corner_spef $folder/nominal.spef $corner $folder/$corner.spef
   }
 }
 
