@@ -390,7 +390,7 @@ The top continues the partition stripes through the band, the channels and the m
 
 Over a partition the top has no horizontal layer: Metal1 to Metal5 are the partition's, and TopMetal1 runs north to south between its stripes. A top net can therefore turn only in the band, in a channel or in a margin, and every net between the north or south edge and the band runs through a margin (architecture, floorplan and grid).
 
-- Margin repeaters. Each net that joins pins in one margin beside a partition (a north or south port, or a port register placed near it) to pins in the band or in one channel gets a chain of sg13g2_buf_8 repeaters in that margin, at most 550 um apart, the last one in the band's or channel's corner. The chains use twelve lanes 4 um apart across the margin's width, and their last repeaters are spread over four rows. The 1,510 um from a north pin to the band take three repeaters. Without them, repair put its repeaters on the straight line over the partitions, and the legalizer moved them into the band's top row and into the margin beside u_group1, up to 500 um sideways; their nets crossed u_group1 sideways and left the router's shorts of back ends 4 and 5 (runs/r018, runs/r020). The repeater is sg13g2_buf_8 for its input gate's area (0.7254 um2): a 550 um Metal2 run of 0.2 um width reads an antenna ratio of about 152 against 200 on it, where the sg13g2_buf_4 first used (0.3146 um2) read 341.86 on a 537 um run, which the ECO's diode rounds did not reach (scratch back end asfe_r2 of runs/r026).
+- Margin repeaters. Each net that joins pins in one margin beside a partition (a north or south port, or a port register placed near it) to pins in the band or in one channel gets a chain of sg13g2_buf_4 repeaters in that margin, at most 550 um apart, the last one in the band's or channel's corner. The chains use twelve lanes 4 um apart across the margin's width, and their last repeaters are spread over four rows. The 1,510 um from a north pin to the band take three repeaters. Without them, repair put its repeaters on the straight line over the partitions, and the legalizer moved them into the band's top row and into the margin beside u_group1, up to 500 um sideways; their nets crossed u_group1 sideways and left the router's shorts of back ends 4 and 5 (runs/r018, runs/r020). On commit 31eab3c's route (scratch back end asfe_r2 of runs/r026) one chain's 537 um Metal2 run into an sg13g2_buf_4 (0.3146 um2 of gate) read an antenna ratio of 341.86 against 200. An sg13g2_buf_8 (0.7254 um2) would read about 152 on a full 550 um span, but on the same placement it raised the first global route's overflow from 3 to 81 gcells, in the west margin's outer column and at u_group1's south-east corner (scratch back ends asfe_p0 and asfe_p1, runs/r027), so the repeater stays sg13g2_buf_4 and the ECO's antenna rounds take such a net.
 - Cells over a partition. Any cell that repair leaves over a partition (a repeater on a net that crosses it on TopMetal1) is moved straight north or south to the nearest row outside it, keeping its x, before the next legalization.
 - Band logic. The band's modules stay inside the band: after global placement and after each legalization that follows a repair, their cells that lie outside are moved three rows inside the band's nearer edge and legalized again. At the band's north-east corner, where the velocity registers, the rate estimator and the north-east bus meet, 39 rate-estimator cells had been legalized into the margin beside u_group1, and 161 nets climbed the east margin there against about 100 higher up.
 

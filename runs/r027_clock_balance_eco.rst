@@ -1,5 +1,5 @@
 r027: the top's clock balanced again on the extracted route, and the margin repeaters' antenna
-================================================================================================
+==============================================================================================
 
 Scratch back end asfe_b1: the ECO stage as committed with this record (6 threads), run on the routed database of scratch back end asfe_r2 (runs/r026_release_run_2.rst: release run 2's layout, commit 31eab3c's route), with the flow's snapshot of this commit's flow/asfe/eco.tcl and flow/common/eco.tcl. Partition views of release run 2.
 
@@ -54,4 +54,40 @@ On asfe_b1 (log lines of 11_eco_balance.log and 11_eco_repair.log):
 The margin repeaters' antenna
 -----------------------------
 
-On asfe_r2 the net margin_repeater_scan_in_0__1_net carried 537 um of Metal2 from one margin repeater to the next, an antenna ratio of 341.86 against 200 on the sg13g2_buf_4's input (0.3146 um2 of gate); the repair's diodes were joined above Metal2 and did not count. The margin repeater is now sg13g2_buf_8 (0.7254 um2): a full 550 um span of 0.2 um Metal2 reads about 152. This changes the top's placement and is first run whole in release run 3; asfe_b1 still has the old repeaters.
+On asfe_r2 the net margin_repeater_scan_in_0__1_net carried 537 um of Metal2 from one margin repeater to the next, an antenna ratio of 341.86 against 200 on the sg13g2_buf_4's input (0.3146 um2 of gate); the repair's diodes were joined above Metal2 and did not count. An sg13g2_buf_8 (0.7254 um2) would read about 152 on a full 550 um span. It was tried from release run 2's global placement with 4 threads, against the same stages with sg13g2_buf_4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch back end
+     - margin repeater
+     - first global route overflow (gcells)
+   * - asfe_p0
+     - sg13g2_buf_4
+     - 0 over the partitions, 3 elsewhere (as release run 2)
+   * - asfe_p1
+     - sg13g2_buf_8
+     - 42 over the partitions, 39 elsewhere
+
+asfe_p1's overflow lies in the west margin's outer gcell column (x 0 to 7.2 um, y 1,944 to 2,440 um), on the margin chains' nets, and at u_group1's south-east corner (x 1,483 to 1,512 um, y 1,922 to 1,958 um), on sts_search_metric and margin chain nets. The larger repeater was therefore not kept, and its detailed route was stopped.
+
+On asfe_b1 the ECO's first antenna round took the five nets that OpenROAD's check found after the repair to none, and sign-off's antenna check passes (below). The long Metal2 run's cause, a repeater's small gate at the end of a 550 um span, stays in the flow.
+
+Sign-off checks on asfe_b1
+--------------------------
+
+asfe_b1 was finished and streamed with the flow (fill, extraction, GDS), and `signoff run signoff/asfe.toml --only slack,clocks,routing,antenna,electrical,lvs -j 4` was run on it with release run 2's partition build, views and sign-off:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row asfe:routing:*: remove the row
+   PASS  clocks       33 of 33 items passed
+   FAIL  lvs          11 of 12 items passed
+           fail pending/*: nothing fails under the pending row asfe:lvs:*: remove the row
+   figures: wire_length_um=1.2959e+06 period_ns=7.14 setup_slack_ns=0.041121 hold_slack_ns=0.040354
+
+Routing and LVS fail only on the pending rows of release run 2, which nothing fails under any more; the rows are removed with this record. The flow's finished database reads setup +0.041 ns (slow) and hold +0.040 ns (fast), the clock at the slow corner: top registers min 3.698, mean 3.942, max 4.088 ns, partitions -0.049 to +0.037 ns from the mean, flat estimate 3.652 to 4.105 ns (0.453 ns); at the fast corner 0.249 ns. DRC was not run on asfe_b1, and the own flat timing and flat skew checks were not run on it; release run 3 runs all of them.

@@ -363,6 +363,16 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - 0.000
      - +0.040
      - n/a
-     - 0 router markers after the balance and after the repair; flat estimate 0.469 ns at the slow corner (0.802 before)
+     - 0 router markers after the balance and after the repair; flat estimate 0.453 ns at the slow corner on the finished database (0.802 before); sign-off: slack, clocks, routing, antenna, electrical, LVS pass
+     - 
+     - r027_clock_balance_eco.rst
+   * - scratch placement asfe_p0 and asfe_p1: margin repeaters sg13g2_buf_4 against sg13g2_buf_8, from release run 2's global placement
+     - asfe
+     - global route
+     - 
+     - 
+     - 
+     - 0 and 3 (buf_4), 42 and 39 (buf_8) over and beside the partitions
+     - 
      - 
      - r027_clock_balance_eco.rst

@@ -21,10 +21,9 @@ set band_modules {u_rate_estimator/* u_sample_registers/* u_gain_schedule/* u_mb
 set band_depth 3            ;# rows inside the band's edge for its logic moved back into it
 set max_wire_length 2000.0   ;# the band's broadcast nets (about 1,600 um) get no repeater beside a partition
 set margin_repeater_span 550.0           ;# um between the repeaters of a north or south port in its margin
-# The repeater's input gate carries the antenna ratio of the Metal2 run in front of it: on commit 31eab3c's
-# route, 537 um of Metal2 into an sg13g2_buf_4 (0.3146 um2 of gate) read 341.86 against 200, and diodes beside
-# it were joined above Metal2. sg13g2_buf_8 has 0.7254 um2 of gate: 550 um of 0.2 um Metal2 is about 152.
-set margin_repeater_cell sg13g2_buf_8
+# sg13g2_buf_8, for its larger input gate against a long Metal2 run's antenna ratio, raised the first global
+# route's overflow from 3 to 81 gcells on the same placement (scratch back ends asfe_p0 and asfe_p1, runs/r027).
+set margin_repeater_cell sg13g2_buf_4
 set clock_ports {clk_smp clk_fab tck}   ;# the clock tree builder buffers these
 set setup_margin 0.0
 

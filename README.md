@@ -44,10 +44,10 @@ Closed:
 - Own checks passing in release run 2: summed IR, floorplan and taps, scan shift through every chain at both levels, four-state reset at both levels, BIST on the final netlists from both starts, bench figures, hand-off views with the partition's LEF and Liberty read back. Each own check has been seen to reject a bad input (make check-bad-...).
 - `make signoff` runs whole from a clean checkout with `signoff run --release` at each level (runs/r023, r026).
 
-Open (signoff/pending, runs/r026):
-- Top routing and LVS in a release run: 2 TopMetal1 shorts of net1067 with a VSS stripe over u_group1 and the LVS short through them, beside the clk_fab root net under the tree's spacing rule. Fixed in the flow by commit 31eab3c and passing on its scratch route, not yet in a release run.
-- Top antennas on commit 31eab3c's route: one net, margin_repeater_scan_in_0__1_net on Metal2, ratio 341.86 against 200, which three repair rounds did not reach (each added a diode that the router joined above Metal2). Release run 2's own route had none.
-- Flat sample-clock skew 0.847 ns at the slow corner against 0.7 ns, and flat hold -0.002 ns at the slow corner on adc_q[18] into u_group0: the top's registers reach their clock 0.4 to 0.6 ns earlier after extraction than on the global routes on which the tree is balanced, and the partitions do not. The top's own sign-off, which times the partitions through their Liberty views, reads hold +0.112 ns on the same path at the slow corner.
+Open (runs/r026, runs/r027):
+- Top routing and LVS in a release run: release run 2 had 2 TopMetal1 shorts of net1067 with a VSS stripe over u_group1 and the LVS short through them, beside the clk_fab root net under the tree's spacing rule. Fixed in the flow by commit 31eab3c; its scratch route with the ECO of runs/r027 (asfe_b1) passes sign-off's routing, LVS, antenna, slack, electrical and clocks checks, so signoff/pending holds no row for them; not yet in a release run.
+- Top antennas: on commit 31eab3c's route, before its ECO, one net (margin_repeater_scan_in_0__1_net, Metal2, ratio 341.86 against 200); after the ECO of runs/r027 the antenna check passes on the same route. A larger margin repeater, which would remove the cause, raised the global route's overflow and is not used (runs/r027).
+- Flat sample-clock skew 0.847 ns at the slow corner against 0.7 ns, and flat hold -0.002 ns at the slow corner on adc_q[18] into u_group0, in release run 2: the top's registers reach their clock 0.17 to 0.58 ns earlier after extraction than on the global routes on which the tree was balanced. The ECO stage now balances the clock again on the extracted route (runs/r027; on asfe_b1 the flow's flat estimate fell from 0.802 to 0.453 ns at the slow corner); the own flat checks have not yet run on it.
 - Surviving mutants, both draws above their bars: two judged equivalent at the ports, the partition's cfg_wdata without reset (every use waits for cfg_we, which has its reset) and pattern_phase not cleared in a search lane (the metric is unchanged under the pattern's quarter-period shifts); and two that the bench cannot show, bist_compare's clear stuck at 0 and macro_wen stuck at 1, since with a working memory model no read ever mismatches and the bench may not reach inside the design to inject memory faults (BIST on the final netlists does, with a stuck read-data bit, and sees the fail flag).
 - The cell estimates are not met: 37,168 partition cells after synthesis against 18,000 (runs/r001, r015).
 - Release 1.0 is not declared.
