@@ -90,4 +90,22 @@ asfe_b1 was finished and streamed with the flow (fill, extraction, GDS), and `si
            fail pending/*: nothing fails under the pending row asfe:lvs:*: remove the row
    figures: wire_length_um=1.2959e+06 period_ns=7.14 setup_slack_ns=0.041121 hold_slack_ns=0.040354
 
-Routing and LVS fail only on the pending rows of release run 2, which nothing fails under any more; the rows are removed with this record. The flow's finished database reads setup +0.041 ns (slow) and hold +0.040 ns (fast), the clock at the slow corner: top registers min 3.698, mean 3.942, max 4.088 ns, partitions -0.049 to +0.037 ns from the mean, flat estimate 3.652 to 4.105 ns (0.453 ns); at the fast corner 0.249 ns. DRC was not run on asfe_b1, and the own flat timing and flat skew checks were not run on it; release run 3 runs all of them.
+Routing and LVS fail only on the pending rows of release run 2, which nothing fails under any more; the rows are removed with this record. The flow's finished database reads setup +0.041 ns (slow) and hold +0.040 ns (fast), the clock at the slow corner: top registers min 3.698, mean 3.942, max 4.088 ns, partitions -0.049 to +0.037 ns from the mean, flat estimate 3.652 to 4.105 ns (0.453 ns); at the fast corner 0.249 ns. The own flat checks were run on asfe_b1's sign-off netlist and parasitics with release run 2's partition sign-off (make check-clock-skew, and make check-flat-timing with FLAT_MODES=func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - typical
+     - fast
+   * - flat sample-clock skew, 9,740 sinks, against 0.7 ns
+     - 0.592 ns (3.727 ns at u_group2's phase[18] of track 3 to 4.319 ns at u_group1's capture buffer B A_BIST_CLK)
+     - 0.387 ns
+     - 0.299 ns
+   * - flat timing, func mode: setup / hold (ns)
+     - +0.041 / +0.143
+     - +1.800 / +0.072
+     - +2.420 / +0.001
+
+Release run 2 read 0.847, 0.484 and 0.296 ns of skew and flat hold -0.002 ns at the slow corner. The flat hold at the fast corner, +0.001 ns, is on vel_word[9] into the top register vel_word_q[9]: the port's minimum input delay of 0 ns counts from the mean clock arrival of all 9,740 sinks (1.55 ns), while that register is clocked at 1.80 ns. The partitions' registers, 8,576 of the sinks, are clocked earlier at the fast corner than the top's (the ECO's balance is struck at the slow corner), so the flat mean lies below the top's own and the flow's hold margin of 0.03 ns on this pin is used up. It passes, with nothing to spare. DRC and the shift and bist modes of flat timing were not run on asfe_b1; release run 3 runs all of them.
