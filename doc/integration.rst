@@ -3,7 +3,7 @@ Integration notes
 
 asfe is the 16-track asynchronous sampling front end of the tape channel chip, built as one hardened block in IHP SG13G2. It runs from three asynchronous clocks (the 140 MHz sample clock clk_smp, the AHB-Lite clock clk_fab and the test clock tck) and one supply pair, VDD and VSS. Inside the block, four copies of the hardened partition track_group (u_group0 to u_group3, four tracks each) are stacked around a band that holds the top logic and the gain-schedule SRAM. The chip holds two of these blocks.
 
-The block is not signed off. Its latest whole sign-off, in release run 2 (`make signoff` from a clean checkout of commit a328f42, runs/r026_release_run_2.rst), signs off the partition and fails at the top on routing and LVS (two shorts of one net with a supply stripe over u_group1), and two own checks fail on the top's clock at the slow corner: the flat sample-clock skew (0.847 ns against 0.7 ns) and flat hold (-0.002 ns). The top's own timing, IR and every other own check pass. The open items are listed in the last section. Every figure in these notes names the run it comes from. The pin tables were read from the finished top database of runs/r013_top_back_end_3.rst; the top's own pins have not moved since, while the partition's band-edge pins, which are internal to the block, now sit on free TopMetal1 tracks (Specification, section Band pin plan).
+The block is not signed off. Its latest whole sign-off, in release run 3 (`make signoff` from a clean checkout of commit 17d4fa8, runs/r028_release_run_3.rst), signs off the partition and fails at the top on one item, the record of its main figures, which held the previous layout's count of endpoints under timing exceptions; every other sign-off check and every own check passes. The open items are listed in the last section. Every figure in these notes names the run it comes from. The pin tables were read from the finished top database of runs/r013_top_back_end_3.rst; the top's own pins have not moved since, while the partition's band-edge pins, which are internal to the block, now sit on free TopMetal1 tracks (Specification, section Band pin plan).
 
 Outline
 -------
@@ -303,7 +303,7 @@ The three clocks are asynchronous to each other, and every crossing between them
 
 The insertion delays are sign-off's means over the port registers of each clock in release run 1 (runs/r023), the arrival that the port budgets count from; the port registers of each clock lie within 0.192 ns (clk_smp), 0.032 ns (clk_fab) and 0.148 ns (tck) of that mean at the slow corner. The pin positions are those of runs/r013 and have not moved.
 
-clk_smp enters at the middle of the band. The top builds its own tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the block lies within 0.7 ns. Flat over 9,740 register and SRAM clock pins, the spread was 0.668 ns at the slow corner, 0.426 ns typical and 0.313 ns fast in release run 1 (runs/r023); at the slow corner it ran from a lane register of u_group3 (3.613 ns) to u_group1's capture-buffer clock pin (4.281 ns), and the top's port registers lay within 0.192 ns of their mean (3.875 ns). In release run 2 (runs/r026) it is 0.847 ns at the slow corner, over the limit, from the ADC port register adc_q[20] (3.494 ns) to the same capture-buffer pin (4.341 ns), and 0.484 ns typical and 0.296 ns fast; this is open (Status and open items). clk_fab and tck each have a small tree of their own. The TAP's tdo register works on the falling edge of tck.
+clk_smp enters at the middle of the band. The top builds its own tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the block lies within 0.7 ns. Flat over 9,740 register and SRAM clock pins, the spread was 0.668 ns at the slow corner, 0.426 ns typical and 0.313 ns fast in release run 1 (runs/r023); at the slow corner it ran from a lane register of u_group3 (3.613 ns) to u_group1's capture-buffer clock pin (4.281 ns), and the top's port registers lay within 0.192 ns of their mean (3.875 ns). In release run 2 (runs/r026) it was 0.847 ns at the slow corner, over the limit, from the ADC port register adc_q[20] (3.494 ns) to the same capture-buffer pin (4.341 ns). With the clock balanced again on the extracted route (runs/r027) it is 0.592 ns at the slow corner in release run 3 (runs/r028), from a lane register of u_group2 (3.727 ns) to u_group1's capture-buffer pin (4.319 ns), 0.387 ns typical and 0.299 ns fast. clk_fab and tck each have a small tree of their own. The TAP's tdo register works on the falling edge of tck.
 
 The clock gates (sg13g2_slgcp_1) take scan_en as their test enable, so every gate is open while scan_en is 1.
 
@@ -461,7 +461,7 @@ Scan test uses shift mode: scan_en = 1, test_mode = 1 and all three clocks at 40
      - the TAP and the BIST done synchronizer on tck, including the falling-edge tdo register
      - 82, shift latency 81 cycles
 
-All eleven chains shift correctly in the scan shift check on the sign-off netlists of runs/r023 and runs/r026. The tdo register sits second in chain 10, after one rising-edge flop, so the chain's 82 flops shift in 81 cycles (Specification, section Clocking and scan), and shift timing passes (runs/r023, runs/r026). Test patterns must be generated from the netlist of the build that is delivered.
+All eleven chains shift correctly in the scan shift check on the sign-off netlists of runs/r023, runs/r026 and runs/r028. The tdo register sits second in chain 10, after one rising-edge flop, so the chain's 82 flops shift in 81 cycles (Specification, section Clocking and scan), and shift timing passes (runs/r023, runs/r026). Test patterns must be generated from the netlist of the build that is delivered.
 
 Test access port
 ----------------
@@ -594,9 +594,9 @@ The supply pins of the partition are those same TopMetal1 stripes. Each gap betw
 Status and open items
 ---------------------
 
-The design is not signed off. In release run 2 (runs/r026_release_run_2.rst, commit a328f42) the partition's sign-off under the release bars gives SIGNOFF PASS and the top's SIGNOFF FAIL. Each open sign-off check has its row in the list of pending sign-off items (signoff/pending).
+The design is not signed off. In release run 3 (runs/r028_release_run_3.rst, commit 17d4fa8) the partition's sign-off under the release bars gives SIGNOFF PASS; the top's gives SIGNOFF FAIL on its record alone (the committed count of endpoints under timing exceptions was release run 2's, 2,946, and this layout has 2,948), with every other check passing. The record has been renewed since; a `make signoff` of a commit that carries it has not run. The list of pending sign-off items (signoff/pending) is empty.
 
-.. list-table:: Sign-off and own-check results, release run 2
+.. list-table:: Sign-off and own-check results, release run 3
    :header-rows: 1
 
    * - check
@@ -604,44 +604,38 @@ The design is not signed off. In release run 2 (runs/r026_release_run_2.rst, com
      - run
    * - partition sign-off
      - SIGNOFF PASS, setup +0.176 ns, hold +0.020 ns
-     - runs/r026
+     - runs/r028
    * - top setup and hold, every mode and corner, partitions through their Liberty views
-     - pass: setup +0.028 ns (slow, func and bist), hold +0.035 ns (fast)
-     - runs/r026
+     - pass: setup +0.041 ns (slow, func and bist), hold +0.040 ns (fast)
+     - runs/r028
    * - flat timing over both levels
-     - setup passes everywhere; hold -0.002 ns at the slow corner in every mode (adc_q[18] into u_group0's capture register), +0.008 ns typical, +0.012 ns fast; open
-     - runs/r026
-   * - DRC
+     - passes in every mode: setup +0.041 ns and hold +0.143 ns at the slow corner, +1.800 ns and +0.072 ns typical, +2.420 ns and +0.001 ns fast (vel_word[9] into vel_word_q[9])
+     - runs/r028
+   * - DRC, routing, LVS, antenna
      - clean
-     - runs/r026
-   * - routing
-     - 2 TopMetal1 shorts of net1067 (ctl_spacing[22]) with a VSS stripe over u_group1 at (530.68, 2594.00) um; open
-     - runs/r026
-   * - LVS
-     - one short of VSS with net1067 through those shorts; open
-     - runs/r026
-   * - antenna
-     - clean
-     - runs/r026
+     - runs/r028
    * - clock-pin slew, typical; electrical
-     - pass
-     - runs/r026
+     - pass (114.98 ps against 150 ps)
+     - runs/r028
    * - flat clk_smp skew
-     - 0.847 ns at the slow corner against 0.7 ns, open; 0.484 ns typical, 0.296 ns fast
-     - runs/r026
+     - 0.592 ns at the slow corner, 0.387 ns typical, 0.299 ns fast, against 0.7 ns
+     - runs/r028
    * - static IR drop on the virus, summed over both levels at 1.25 x power
-     - 0.277% (VDD) and 0.292% (VSS) against 2%
-     - runs/r026, runs/r024
+     - 0.278% (VDD) and 0.292% (VSS) against 2%
+     - runs/r028, runs/r024
    * - power on the virus, typical
-     - 46.8 mW a partition, 217.6 mW for the block
-     - runs/r026
+     - 46.8 mW a partition, 217.8 mW for the block
+     - runs/r028
    * - scan shift of all eleven chains, four-state reset, BIST on the final netlists from both starts
      - pass
-     - runs/r026
+     - runs/r028
    * - throughput on the virus workload
      - 14.4 outputs per cycle against at least 14.35
-     - runs/r026
+     - runs/r028
+   * - record of the main figures
+     - the top's failed on its excepted-endpoint count (2,948 against 2,946 committed); renewed since
+     - runs/r028
 
-The integrator should know that the routing and LVS misses lie on one internal net from the band to u_group0 over u_group1, beside the clk_fab root net; none of them touches a pin, the outline, the grid or the timing views. The flow's fix (commit 31eab3c) routes the same global route with none of them, and leaves one antenna net in a margin that is not yet repaired (runs/r026). The skew and flat-hold misses come from the top's clock tree, which is balanced against the partitions' insertion delay on global-route parasitics and comes out 0.4 to 0.6 ns faster at the top's registers after extraction; the partition views and pins do not change with their fix, but the top's clock arrival at its ADC port registers, from which the port budgets count, will.
+The integrator should know that the top's clock is balanced a second time on the extracted route, at the start of its ECO stage (runs/r027): the top's registers now reach their clock at about the partitions' mean at the slow corner (top mean 3.942 ns, partitions -0.049 to +0.037 ns from it), about 0.29 ns later than in release run 2. The port budgets count from the mean clock arrival, so the ADC and velocity port registers' clock moved with it; the partition views and pins did not change. Flat hold at the fast corner on the velocity inputs is +0.001 ns: their minimum input delay of 0 ns counts from the mean arrival over all sinks, and the partitions' registers are clocked earlier than the top's at the fast corner.
 
 Two further items do not change the interface. The partition synthesizes to 37,168 cells against a first estimate of 18,000 (runs/r015_partition_timing_rewrite.rst), which the die size already reflects. Mutants survive in the two draws, which both pass their bars: the partition's cfg_wdata without reset and a search lane's pattern_phase not cleared (in both draws) are judged equivalent at the ports, and the BIST comparator's clear stuck at 0 and macro_wen stuck at 1 show only with a faulty memory, which the bench does not model.

@@ -376,3 +376,13 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - 
      - 
      - r027_clock_balance_eco.rst
+   * - release run 3, make signoff from a clean checkout of 17d4fa8
+     - both
+     - sign-off and own checks
+     - +0.176 (track_group), +0.041 (asfe)
+     - 0.000
+     - +0.020 (track_group), +0.040 (asfe)
+     - 3 gcells, none over a partition
+     - track_group SIGNOFF PASS; asfe SIGNOFF FAIL on the record alone (excepted endpoints 2,948 against 2,946 committed), every other check and every own check passes; flat skew 0.592 ns slow
+     - 55.4% partition utilization
+     - r028_release_run_3.rst

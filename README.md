@@ -2,55 +2,53 @@
 
 asfe is the 16-track variable-speed asynchronous sampling front end of a tape channel chip, in IHP SG13G2 at a 140 MHz sample clock. Each track takes one 8-bit ADC sample per cycle and resamples it to the symbol rate with a cubic Farrow interpolator under a timing recovery loop, then emits at most one 10-bit sample per cycle with valid and lock. A rate estimator at the top carries the common rate from the tape velocity through every speed grade, and a preamble search replays captured samples at 16 rate hypotheses. The block is built as one hardened partition (track_group, four tracks, two capture SRAMs) placed four times around a band that holds the top logic and the gain-schedule SRAM.
 
-<img src="doc/images/asfe_final.png" alt="asfe routed, release run 2" width="150"> <img src="doc/images/track_group_final.png" alt="track_group routed, release run 2" width="500">
+<img src="doc/images/asfe_final.png" alt="asfe routed, release run 3" width="150"> <img src="doc/images/track_group_final.png" alt="track_group routed, release run 3" width="500">
 
-The design is **not signed off**, and release 1.0 is not declared. `make signoff`, the release command, last ran whole from a clean checkout of commit a328f42 (release run 2, runs/r026_release_run_2.rst, 3 hours 46 minutes), with the sign-off under the release bars: the partition gives SIGNOFF PASS; the top gives SIGNOFF FAIL on routing and LVS (2 TopMetal1 shorts of net1067 with a VSS stripe over u_group1, and the LVS short through them) and on its record figures, renewed since. Two own checks fail on the top's clock: the flat sample-clock skew is 0.847 ns at the slow corner against 0.7 ns, and flat hold reads -0.002 ns at the slow corner; every other own check passes. Timing closes in the top's own sign-off (setup +0.028 ns, hold +0.035 ns), and the summed static IR drop under the power virus is 0.277% (VDD) and 0.292% (VSS) against 2%.
+The design is **not signed off**, and release 1.0 is not declared. `make signoff`, the release command, last ran whole from a clean checkout of commit 17d4fa8 (release run 3, runs/r028_release_run_3.rst, 2 hours 37 minutes), with the sign-off under the release bars: the partition gives SIGNOFF PASS; the top gives SIGNOFF FAIL on one item alone, its record, because runs/signoff.csv of that commit held release run 2's count of endpoints under timing exceptions (2,946; the new layout has 2,948). Every other sign-off check of the top passes (30 of 31: timing in every mode and corner, routing, LVS, DRC, antennas, electrical, clocks, IR, power, mutants, coverage, gate simulation, crossings, equivalence, levels), and every own check passes, the flat sample-clock skew (0.592 ns at the slow corner against 0.7 ns) and flat timing over both levels among them. The record has been renewed from that run's build folders (runs/signoff.csv); the design is signed off only once a `make signoff` of a commit that carries it gives SIGNOFF PASS at both levels, and that run has not been made.
 
-The routing and LVS misses come from the clk_fab root net, whose clock-tree spacing rule needs a whole gap between the partition's TopMetal1 stripes; commit 31eab3c gives such nets a gap of their own, and on release run 2's global route its scratch route (asfe_r2) passes sign-off's routing, LVS, DRC, slack, electrical and clocks checks, with one antenna net left (ratio 341.86 against 200). The skew miss comes from the top's clock being balanced against the partitions on global-route parasitics, which overstate its long clock nets by about 25 to 30%; it is not fixed yet. Both are described in runs/r026. The RTL was frozen at commit 0359abe, and the partition's timing rewrites after freeze (commits 22c86ba and d4f2fe0) are proven equal to the frozen RTL.
+Release run 3 closes release run 2's misses: the routing and LVS shorts beside the clk_fab root net (the rule-net bridge of commit 31eab3c) and the flat skew and flat hold at the slow corner (the top's clock balanced a second time on the extracted route, at the start of the ECO stage, runs/r027). The RTL was frozen at commit 0359abe, and the partition's timing rewrites after freeze (commits 22c86ba and d4f2fe0) are proven equal to the frozen RTL.
 
 ## Targets and results
 
-Figures come from the run named beside them; runs are recorded in runs/, each with its commit. Release run 2 (runs/r026_release_run_2.rst) is `make signoff` from a clean checkout of commit a328f42; release run 1 (runs/r023_release_run_1.rst) that of commit 23aaa77.
+Figures come from the run named beside them; runs are recorded in runs/, each with its commit. Release run 3 (runs/r028_release_run_3.rst) is `make signoff` from a clean checkout of commit 17d4fa8; release run 2 (runs/r026_release_run_2.rst) that of commit a328f42, release run 1 (runs/r023_release_run_1.rst) that of commit 23aaa77.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample clock | 7.14 ns at the slow corner, 5% OCV, 0.2 ns uncertainty | track_group: setup +0.176 ns (func and bist), hold +0.020 ns in every mode; asfe sign-off: setup +0.028 ns (func and bist), +15.656 ns (shift), hold +0.035 ns (fast, every mode); flat over both levels: setup +0.028 ns slow, hold -0.002 ns slow (adc_q[18] into u_group0's capture register), +0.008 ns typical, +0.012 ns fast: **missed at the slow corner** | r026 (a328f42) |
+| sample clock | 7.14 ns at the slow corner, 5% OCV, 0.2 ns uncertainty | track_group: setup +0.176 ns (func and bist), hold +0.020 ns in every mode; asfe sign-off: setup +0.041 ns (func and bist), +15.289 ns (shift), hold +0.040 ns (fast, every mode); flat over both levels, every mode: setup +0.041 ns and hold +0.143 ns slow, +1.800 and +0.072 ns typical, +2.420 and +0.001 ns fast | r028 (17d4fa8) |
 | setup and hold uncertainty | 0.2 ns, 50 ps | in every SDC | constraints/ |
-| port budgets | ADC 2.9 ns, detector 3.2 ns, velocity 3.6 ns, AHB 6.7 ns | in the SDCs; sign-off's sdc and constrained checks pass at both levels | r026 |
-| partition utilization | 53% | 55.4% on the routed database (cells and macros over the core, fill left out) | r026, floorplan check |
-| channels between partitions | at most 40 um | 37.80 um | r026, floorplan check |
-| sample-clock skew | 0.7 ns across both levels | flat over 9,740 register and SRAM clock pins: 0.847 ns slow (**missed**; adc_q[20] at 3.494 ns to u_group1's capture buffer at 4.341 ns), 0.484 ns typical, 0.296 ns fast; release run 1 had 0.668, 0.426 and 0.313 ns | r026 |
-| clock-pin slew | 150 ps at the typical corner | passes at both levels | r026 |
-| static IR drop | 2% per rail at 1.25 x virus power (top 1.2%, partition 0.4% at virus power) | summed: 0.277% (VDD), 0.292% (VSS); partition 0.098% and 0.114% at 46.8 mW; top 0.123% and 0.120% at 217.6 mW with six taps per rail (pictures in doc/images/ir_*.png) | r026, r024 |
-| latency, ADC to output | at most 11 cycles | 10 cycles, seen by the bench | r026 (bench figures) |
-| timing loop | at most 12 cycles | 9 cycles; the bench's loop steps land where the 9-cycle model puts them | r026 (bench figures) |
-| throughput (virus) | at least 14.35 outputs per cycle | 14.40 | r026 |
-| routing, LVS, antennas, DRC | clean | partition clean; top: DRC and antennas clean, 2 shorts and 1 LVS short on net1067 (**open**); on commit 31eab3c's scratch route routing, LVS and DRC pass and 1 antenna net remains | r026 |
-| mutants | 85% of 30, 70% of 20 | partition 93.3% and 90%; top 96.7% and 100% | r026 |
-| coverage | 90% of lines and branches | partition 99.4% and 98.5%; top 97.7% and 94.8% | r026 |
-| die area | track_group 1,067,000 um2, asfe 5,410,000 um2 | 1,066,541 um2 and 5,409,670 um2 | r026 |
-| cells | track_group 36,000, asfe 26,000 | 37,168 partition cells after synthesis; 12,910 top cells finished | r015, r026 |
+| port budgets | ADC 2.9 ns, detector 3.2 ns, velocity 3.6 ns, AHB 6.7 ns | in the SDCs; sign-off's sdc and constrained checks pass at both levels | r028 |
+| partition utilization | 53% | 55.4% on the routed database (cells and macros over the core, fill left out) | r028, floorplan check |
+| channels between partitions | at most 40 um | 37.80 um | r028, floorplan check |
+| sample-clock skew | 0.7 ns across both levels | flat over 9,740 register and SRAM clock pins: 0.592 ns slow (u_group2's track 3 phase[18] at 3.727 ns to u_group1's capture buffer at 4.319 ns), 0.387 ns typical, 0.299 ns fast; release run 2 had 0.847 ns slow | r028 |
+| clock-pin slew | 150 ps at the typical corner | passes at both levels; top 114.98 ps | r028 |
+| static IR drop | 2% per rail at 1.25 x virus power (top 1.2%, partition 0.4% at virus power) | summed: 0.278% (VDD), 0.292% (VSS); partition 0.098% and 0.114% at 46.8 mW; top 0.124% and 0.120% at 217.8 mW with six taps per rail (pictures in doc/images/ir_*.png) | r028, r024 |
+| latency, ADC to output | at most 11 cycles | 10 cycles, seen by the bench | r028 (bench figures) |
+| timing loop | at most 12 cycles | 9 cycles; the bench's loop steps land where the 9-cycle model puts them | r028 (bench figures) |
+| throughput (virus) | at least 14.35 outputs per cycle | 14.40 | r028 |
+| routing, LVS, antennas, DRC | clean | clean at both levels | r028 |
+| mutants | 85% of 30, 70% of 20 | partition 93.3% and 90%; top 96.7% and 100% | r028 |
+| coverage | 90% of lines and branches | partition 99.4% and 98.5%; top 97.7% and 94.8% | r028 |
+| die area | track_group 1,067,000 um2, asfe 5,410,000 um2 | 1,066,541 um2 and 5,409,670 um2 | r028 |
+| cells | track_group 36,000, asfe 26,000 | 37,168 partition cells after synthesis; 12,961 top cells finished | r015, r028 |
+| record | main figures within 2% of runs/signoff.csv | partition passes; top fails on excepted endpoints (2,948 against 2,946), renewed since | r028 |
 
 ## Status
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst), review table (doc/design_review.rst) and integration notes (doc/integration.rst).
 - Bit-exact reference model (model/) and generated test cases (tests/cases/). The twelve-run bench checks search results bit for bit and catches every listed surviving mutant but four (see Open).
-- The partition is signed off: SIGNOFF PASS under the release bars in release run 2 (runs/r026), the same layout and figures as runs/r017 and release run 1.
-- Top timing in its own sign-off: setup and hold pass in every mode at every corner (runs/r026), through the flow's 0.6 ns slew limit (runs/r020), the margin repeaters (runs/r021, r022) and the timing ECO stage (flow/common/eco.tcl), which also repairs hold after extraction and grows drivers of clock pins and of test_mode over their slew limits (runs/r025).
-- Top electrical and clock-pin slew checks pass (runs/r026); the TAP registers' slew miss of release run 1 is gone with the split test-clock leaves (runs/r025).
-- Top floorplan: nets between the margins and the band run through chains of margin repeaters, no cell is left over a partition, the band's logic stays in the band, and clock leaves are clustered within 100 um.
-- Power virus and IR: the virus run, its power and the worst drop per level and rail, summed over both levels, with one picture per level and rail (runs/r024_power_virus_and_ir.rst with release run 2's figures in runs/r026; doc/plan.rst, Grid against the sign-off drop).
-- Own checks passing in release run 2: summed IR, floorplan and taps, scan shift through every chain at both levels, four-state reset at both levels, BIST on the final netlists from both starts, bench figures, hand-off views with the partition's LEF and Liberty read back. Each own check has been seen to reject a bad input (make check-bad-...).
-- `make signoff` runs whole from a clean checkout with `signoff run --release` at each level (runs/r023, r026).
+- The partition is signed off: SIGNOFF PASS under the release bars in release run 3 (runs/r028), the same layout and figures as runs/r017 and release runs 1 and 2.
+- Every design check of the top's sign-off passes in release run 3 (runs/r028): timing in every mode and corner, routing, LVS, DRC and antennas with signoff/pending empty, electrical, clocks, IR, power, mutants, coverage, gate simulation, crossings, equivalence, levels and goals. The routing and LVS shorts of release run 2 are gone with the rule-net bridge (commit 31eab3c, runs/r026), and the flat skew and flat hold misses with the clock balance on the extracted route (commit d94adc7, runs/r027).
+- Own checks, all passing in release run 3: flat timing over both levels in every mode and corner, flat sample-clock skew, summed IR, floorplan and taps, scan shift through every chain at both levels, four-state reset at both levels, BIST on the final netlists from both starts, bench figures, hand-off views with the partition's LEF and Liberty read back, IR pictures. Each own check has been seen to reject a bad input (make check-bad-...).
+- Power virus and IR: the virus run, its power and the worst drop per level and rail, summed over both levels, with one picture per level and rail (runs/r024_power_virus_and_ir.rst, with release run 3's figures in runs/r028; doc/plan.rst, Grid against the sign-off drop).
+- `make signoff` runs whole from a clean checkout with `signoff run --release` at each level (runs/r023, r026, r028).
 
-Open (runs/r026, runs/r027):
-- Top routing and LVS in a release run: release run 2 had 2 TopMetal1 shorts of net1067 with a VSS stripe over u_group1 and the LVS short through them, beside the clk_fab root net under the tree's spacing rule. Fixed in the flow by commit 31eab3c; its scratch route with the ECO of runs/r027 (asfe_b1) passes sign-off's routing, LVS, antenna, slack, electrical and clocks checks, so signoff/pending holds no row for them; not yet in a release run.
-- Top antennas: on commit 31eab3c's route, before its ECO, one net (margin_repeater_scan_in_0__1_net, Metal2, ratio 341.86 against 200); after the ECO of runs/r027 the antenna check passes on the same route. A larger margin repeater, which would remove the cause, raised the global route's overflow and is not used (runs/r027).
-- Flat sample-clock skew 0.847 ns at the slow corner against 0.7 ns, and flat hold -0.002 ns at the slow corner on adc_q[18] into u_group0, in release run 2: the top's registers reach their clock 0.17 to 0.58 ns earlier after extraction than on the global routes on which the tree was balanced. The ECO stage now balances the clock again on the extracted route (runs/r027; on asfe_b1 the flow's flat estimate fell from 0.802 to 0.453 ns at the slow corner); the own flat checks have not yet run on it.
+Open (runs/r028):
+- The top's sign-off verdict: SIGNOFF FAIL in release run 3 on its record alone (2,948 excepted endpoints against the 2,946 committed from release run 2). runs/signoff.csv now holds release run 3's figures; a `make signoff` of a commit that carries them has not run, so the design is not signed off and release 1.0 is not declared.
+- Flat hold at the fast corner is +0.001 ns on vel_word[9] into vel_word_q[9] (release run 3): the port's minimum input delay counts from the mean clock arrival over all 9,740 sinks, which the partitions' earlier registers pull down at the fast corner, and the flow's hold margin on that pin (0.03 ns against the top's own mean) is used up in the flat view. It passes, with nothing to spare.
+- The long Metal2 run into a margin repeater (runs/r026, asfe_r2: ratio 341.86 against 200 before the ECO) is taken by the ECO's antenna round, not removed at its cause; a larger repeater raised the global route's overflow from 3 to 81 gcells (runs/r027).
 - Surviving mutants, both draws above their bars: two judged equivalent at the ports, the partition's cfg_wdata without reset (every use waits for cfg_we, which has its reset) and pattern_phase not cleared in a search lane (the metric is unchanged under the pattern's quarter-period shifts); and two that the bench cannot show, bist_compare's clear stuck at 0 and macro_wen stuck at 1, since with a working memory model no read ever mismatches and the bench may not reach inside the design to inject memory faults (BIST on the final netlists does, with a stuck read-data bit, and sees the fail flag).
 - The cell estimates are not met: 37,168 partition cells after synthesis against 18,000 (runs/r001, r015).
-- Release 1.0 is not declared.
 
 ## Tools
 
@@ -73,7 +71,7 @@ This runs scripts/ci.sh: the lock and the function checks of both levels (design
 make signoff
 ```
 
-This runs scripts/release.sh: the partition from synthesis to GDS with its ECO stage and views, the top from synthesis to GDS on a copy of those views with its own ECO stage, `signoff run --release` on signoff/track_group.toml and on signoff/asfe.toml with the build folders it made, then every own check (floorplan and taps at both levels, flat timing in every mode at slow, typical and fast, flat skew, summed IR per rail, scan shift at both levels, four-state reset at both levels, BIST on the final netlists, bench figures), the hand-off views with their readback and the IR pictures. The partition's sign-off runs beside the top's back end, and the own checks in three groups once the top is signed off; at most fourteen threads run at once (six for each back end, eight for each sign-off run). It stops on nothing and ends with one PASS or FAIL line per level and per check in build/release/summary.txt. Release run 2 took 3 hours 46 minutes (runs/r026_release_run_2.rst); release run 1 took 3 hours 42 minutes and ran the sign-off without --release, which the script passes from commit 235122f on.
+This runs scripts/release.sh: the partition from synthesis to GDS with its ECO stage and views, the top from synthesis to GDS on a copy of those views with its own ECO stage, `signoff run --release` on signoff/track_group.toml and on signoff/asfe.toml with the build folders it made, then every own check (floorplan and taps at both levels, flat timing in every mode at slow, typical and fast, flat skew, summed IR per rail, scan shift at both levels, four-state reset at both levels, BIST on the final netlists, bench figures), the hand-off views with their readback and the IR pictures. The partition's sign-off runs beside the top's back end, and the own checks in three groups once the top is signed off; at most fourteen threads run at once (six for each back end, eight for each sign-off run). It stops on nothing and ends with one PASS or FAIL line per level and per check in build/release/summary.txt. Release run 3 took 2 hours 37 minutes (runs/r028_release_run_3.rst), release run 2 3 hours 46 minutes (runs/r026_release_run_2.rst); release run 1 took 3 hours 42 minutes and ran the sign-off without --release, which the script passes from commit 235122f on.
 
 `make final-track_group` takes the partition on to GDS, and `signoff run signoff/track_group.toml` is its whole sign-off run. The top's sign-off names its build folders in [vars]: `signoff run signoff/asfe.toml -D top_build=... -D partition_build=... -D partition_views=... -D partition_signoff=...`.
 
