@@ -594,7 +594,7 @@ The supply pins of the partition are those same TopMetal1 stripes. Each gap betw
 Status and open items
 ---------------------
 
-The design is not signed off. In release run 3 (runs/r028_release_run_3.rst, commit 17d4fa8) the partition's sign-off under the release bars gives SIGNOFF PASS; the top's gives SIGNOFF FAIL on its record alone (the committed count of endpoints under timing exceptions was release run 2's, 2,946, and this layout has 2,948), with every other check passing. The record has been renewed since; a `make signoff` of a commit that carries it has not run. The list of pending sign-off items (signoff/pending) is empty.
+The design is not signed off. In release run 3 (runs/r028_release_run_3.rst, commit 17d4fa8) the partition's sign-off under the release bars gives SIGNOFF PASS; the top's gives SIGNOFF FAIL on its record alone (the committed count of endpoints under timing exceptions was release run 2's, 2,946, and this layout has 2,948), with every other check passing. With the record renewed, the top's sign-off of the same build folders under the release bars gives SIGNOFF PASS (commit b420915); a `make signoff` of one commit that ends with SIGNOFF PASS at both levels has not yet run, and release 1.0 is not declared. The list of pending sign-off items (signoff/pending) is empty.
 
 .. list-table:: Sign-off and own-check results, release run 3
    :header-rows: 1
@@ -633,7 +633,7 @@ The design is not signed off. In release run 3 (runs/r028_release_run_3.rst, com
      - 14.4 outputs per cycle against at least 14.35
      - runs/r028
    * - record of the main figures
-     - the top's failed on its excepted-endpoint count (2,948 against 2,946 committed); renewed since
+     - the top's failed on its excepted-endpoint count (2,948 against 2,946 committed); with the renewed file, 16 of 16 and SIGNOFF PASS for the top
      - runs/r028
 
 The integrator should know that the top's clock is balanced a second time on the extracted route, at the start of its ECO stage (runs/r027): the top's registers now reach their clock at about the partitions' mean at the slow corner (top mean 3.942 ns, partitions -0.049 to +0.037 ns from it), about 0.29 ns later than in release run 2. The port budgets count from the mean clock arrival, so the ADC and velocity port registers' clock moved with it; the partition views and pins did not change. Flat hold at the fast corner on the velocity inputs is +0.001 ns: their minimum input delay of 0 ns counts from the mean arrival over all sinks, and the partitions' registers are clocked earlier than the top's at the fast corner.

@@ -386,3 +386,13 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - track_group SIGNOFF PASS; asfe SIGNOFF FAIL on the record alone (excepted endpoints 2,948 against 2,946 committed), every other check and every own check passes; flat skew 0.592 ns slow
      - 55.4% partition utilization
      - r028_release_run_3.rst
+   * - sign-off of release run 3's top build folders again, --release, from a clean clone of b420915 (renewed record)
+     - asfe
+     - sign-off
+     - +0.041
+     - 0.000
+     - +0.040
+     - 
+     - SIGNOFF PASS, 31 passed, record 16 of 16
+     - 226,600 um2 of cells
+     - r028_release_run_3.rst

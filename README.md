@@ -4,7 +4,7 @@ asfe is the 16-track variable-speed asynchronous sampling front end of a tape ch
 
 <img src="doc/images/asfe_final.png" alt="asfe routed, release run 3" width="150"> <img src="doc/images/track_group_final.png" alt="track_group routed, release run 3" width="500">
 
-The design is **not signed off**, and release 1.0 is not declared. `make signoff`, the release command, last ran whole from a clean checkout of commit 17d4fa8 (release run 3, runs/r028_release_run_3.rst, 2 hours 37 minutes), with the sign-off under the release bars: the partition gives SIGNOFF PASS; the top gives SIGNOFF FAIL on one item alone, its record, because runs/signoff.csv of that commit held release run 2's count of endpoints under timing exceptions (2,946; the new layout has 2,948). Every other sign-off check of the top passes (30 of 31: timing in every mode and corner, routing, LVS, DRC, antennas, electrical, clocks, IR, power, mutants, coverage, gate simulation, crossings, equivalence, levels), and every own check passes, the flat sample-clock skew (0.592 ns at the slow corner against 0.7 ns) and flat timing over both levels among them. The record has been renewed from that run's build folders (runs/signoff.csv); the design is signed off only once a `make signoff` of a commit that carries it gives SIGNOFF PASS at both levels, and that run has not been made.
+Release 1.0 is not declared. `make signoff`, the release command, last ran whole from a clean checkout of commit 17d4fa8 (release run 3, runs/r028_release_run_3.rst, 2 hours 37 minutes), with the sign-off under the release bars: the partition gives SIGNOFF PASS; the top gives SIGNOFF FAIL on one item alone, its record, because runs/signoff.csv of that commit held release run 2's count of endpoints under timing exceptions (2,946; the new layout has 2,948). Every other sign-off check of the top passes (timing in every mode and corner, routing, LVS, DRC, antennas, electrical, clocks, IR, power, mutants, coverage, gate simulation, crossings, equivalence, levels), and every own check passes, the flat sample-clock skew (0.592 ns at the slow corner against 0.7 ns) and flat timing over both levels among them. With the record renewed from that run's build folders (runs/signoff.csv, commit b420915), `signoff run signoff/asfe.toml --release` on the same build folders gives **SIGNOFF PASS** (31 passed). Release run 3's database thus passes sign-off at both levels, the top's in that second sign-off run; a `make signoff` of one commit that ends with SIGNOFF PASS at both levels has not yet run, and until it has, the design is not declared signed off and release 1.0 waits.
 
 Release run 3 closes release run 2's misses: the routing and LVS shorts beside the clk_fab root net (the rule-net bridge of commit 31eab3c) and the flat skew and flat hold at the slow corner (the top's clock balanced a second time on the extracted route, at the start of the ECO stage, runs/r027). The RTL was frozen at commit 0359abe, and the partition's timing rewrites after freeze (commits 22c86ba and d4f2fe0) are proven equal to the frozen RTL.
 
@@ -30,7 +30,7 @@ Figures come from the run named beside them; runs are recorded in runs/, each wi
 | coverage | 90% of lines and branches | partition 99.4% and 98.5%; top 97.7% and 94.8% | r028 |
 | die area | track_group 1,067,000 um2, asfe 5,410,000 um2 | 1,066,541 um2 and 5,409,670 um2 | r028 |
 | cells | track_group 36,000, asfe 26,000 | 37,168 partition cells after synthesis; 12,961 top cells finished | r015, r028 |
-| record | main figures within 2% of runs/signoff.csv | partition passes; top fails on excepted endpoints (2,948 against 2,946), renewed since | r028 |
+| record | main figures within 2% of runs/signoff.csv | partition passes; top failed in the release run on excepted endpoints (2,948 against 2,946), passes (16 of 16) in the second sign-off run with the renewed file | r028 |
 
 ## Status
 
@@ -44,7 +44,7 @@ Closed:
 - `make signoff` runs whole from a clean checkout with `signoff run --release` at each level (runs/r023, r026, r028).
 
 Open (runs/r028):
-- The top's sign-off verdict: SIGNOFF FAIL in release run 3 on its record alone (2,948 excepted endpoints against the 2,946 committed from release run 2). runs/signoff.csv now holds release run 3's figures; a `make signoff` of a commit that carries them has not run, so the design is not signed off and release 1.0 is not declared.
+- The release command's verdict: in release run 3 the top's sign-off gave SIGNOFF FAIL on its record alone (2,948 excepted endpoints against the 2,946 committed from release run 2). With runs/signoff.csv renewed, the top's sign-off of the same build folders gives SIGNOFF PASS, but a `make signoff` of one commit that ends with SIGNOFF PASS at both levels has not run; release 1.0 is not declared until it has.
 - Flat hold at the fast corner is +0.001 ns on vel_word[9] into vel_word_q[9] (release run 3): the port's minimum input delay counts from the mean clock arrival over all 9,740 sinks, which the partitions' earlier registers pull down at the fast corner, and the flow's hold margin on that pin (0.03 ns against the top's own mean) is used up in the flat view. It passes, with nothing to spare.
 - The long Metal2 run into a margin repeater (runs/r026, asfe_r2: ratio 341.86 against 200 before the ECO) is taken by the ECO's antenna round, not removed at its cause; a larger repeater raised the global route's overflow from 3 to 81 gcells (runs/r027).
 - Surviving mutants, both draws above their bars: two judged equivalent at the ports, the partition's cfg_wdata without reset (every use waits for cfg_we, which has its reset) and pattern_phase not cleared in a search lane (the metric is unchanged under the pattern's quarter-period shifts); and two that the bench cannot show, bist_compare's clear stuck at 0 and macro_wen stuck at 1, since with a working memory model no read ever mismatches and the bench may not reach inside the design to inject memory faults (BIST on the final netlists does, with a stuck read-data bit, and sees the fail flag).
