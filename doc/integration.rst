@@ -3,7 +3,7 @@ Integration notes
 
 asfe is the 16-track asynchronous sampling front end of the tape channel chip, built as one hardened block in IHP SG13G2. It runs from three asynchronous clocks (the 140 MHz sample clock clk_smp, the AHB-Lite clock clk_fab and the test clock tck) and one supply pair, VDD and VSS. Inside the block, four copies of the hardened partition track_group (u_group0 to u_group3, four tracks each) are stacked around a band that holds the top logic and the gain-schedule SRAM. The chip holds two of these blocks.
 
-The block is not signed off. Its latest whole sign-off, in release run 3 (`make signoff` from a clean checkout of commit 17d4fa8, runs/r028_release_run_3.rst), signs off the partition and fails at the top on one item, the record of its main figures, which held the previous layout's count of endpoints under timing exceptions; every other sign-off check and every own check passes. The open items are listed in the last section. Every figure in these notes names the run it comes from. The pin tables were read from the finished top database of runs/r013_top_back_end_3.rst; the top's own pins have not moved since, while the partition's band-edge pins, which are internal to the block, now sit on free TopMetal1 tracks (Specification, section Band pin plan).
+The block is signed off at commit 3fb9a49, release 1.0: `make signoff` from a clean checkout of that commit (release run 4, runs/r029_release_run_4.rst) gives SIGNOFF PASS at the partition and at the top, and every own check passes. The open items are listed in the last section. Every figure in these notes names the run it comes from. The pin tables were read from the finished top database of runs/r013_top_back_end_3.rst; the top's own pins have not moved since, while the partition's band-edge pins, which are internal to the block, now sit on free TopMetal1 tracks (Specification, section Band pin plan).
 
 Outline
 -------
@@ -594,9 +594,9 @@ The supply pins of the partition are those same TopMetal1 stripes. Each gap betw
 Status and open items
 ---------------------
 
-The design is not signed off. In release run 3 (runs/r028_release_run_3.rst, commit 17d4fa8) the partition's sign-off under the release bars gives SIGNOFF PASS; the top's gives SIGNOFF FAIL on its record alone (the committed count of endpoints under timing exceptions was release run 2's, 2,946, and this layout has 2,948), with every other check passing. With the record renewed, the top's sign-off of the same build folders under the release bars gives SIGNOFF PASS (commit b420915); a `make signoff` of one commit that ends with SIGNOFF PASS at both levels has not yet run, and release 1.0 is not declared. The list of pending sign-off items (signoff/pending) is empty.
+The design is signed off at commit 3fb9a49, release 1.0. In release run 4 (runs/r029_release_run_4.rst), `make signoff` of that commit, the sign-off under the release bars gives SIGNOFF PASS at the partition and at the top, and every own check passes. The layouts and figures equal those of release run 3 (runs/r028), whose top failed on its record alone. The list of pending sign-off items (signoff/pending) is empty.
 
-.. list-table:: Sign-off and own-check results, release run 3
+.. list-table:: Sign-off and own-check results, release run 4
    :header-rows: 1
 
    * - check
@@ -604,38 +604,43 @@ The design is not signed off. In release run 3 (runs/r028_release_run_3.rst, com
      - run
    * - partition sign-off
      - SIGNOFF PASS, setup +0.176 ns, hold +0.020 ns
-     - runs/r028
+     - runs/r029
+   * - top sign-off
+     - SIGNOFF PASS, 31 checks
+     - runs/r029
    * - top setup and hold, every mode and corner, partitions through their Liberty views
      - pass: setup +0.041 ns (slow, func and bist), hold +0.040 ns (fast)
-     - runs/r028
+     - runs/r029
    * - flat timing over both levels
      - passes in every mode: setup +0.041 ns and hold +0.143 ns at the slow corner, +1.800 ns and +0.072 ns typical, +2.420 ns and +0.001 ns fast (vel_word[9] into vel_word_q[9])
-     - runs/r028
+     - runs/r029
    * - DRC, routing, LVS, antenna
      - clean
-     - runs/r028
+     - runs/r029
    * - clock-pin slew, typical; electrical
      - pass (114.98 ps against 150 ps)
-     - runs/r028
+     - runs/r029
    * - flat clk_smp skew
      - 0.592 ns at the slow corner, 0.387 ns typical, 0.299 ns fast, against 0.7 ns
-     - runs/r028
+     - runs/r029
    * - static IR drop on the virus, summed over both levels at 1.25 x power
      - 0.278% (VDD) and 0.292% (VSS) against 2%
-     - runs/r028, runs/r024
+     - runs/r029, runs/r024
    * - power on the virus, typical
      - 46.8 mW a partition, 217.8 mW for the block
-     - runs/r028
+     - runs/r029
    * - scan shift of all eleven chains, four-state reset, BIST on the final netlists from both starts
      - pass
-     - runs/r028
+     - runs/r029
    * - throughput on the virus workload
      - 14.4 outputs per cycle against at least 14.35
-     - runs/r028
+     - runs/r029
    * - record of the main figures
-     - the top's failed on its excepted-endpoint count (2,948 against 2,946 committed); with the renewed file, 16 of 16 and SIGNOFF PASS for the top
-     - runs/r028
+     - passes at both levels (15 of 15, 16 of 16)
+     - runs/r029
 
 The integrator should know that the top's clock is balanced a second time on the extracted route, at the start of its ECO stage (runs/r027): the top's registers now reach their clock at about the partitions' mean at the slow corner (top mean 3.942 ns, partitions -0.049 to +0.037 ns from it), about 0.29 ns later than in release run 2. The port budgets count from the mean clock arrival, so the ADC and velocity port registers' clock moved with it; the partition views and pins did not change. Flat hold at the fast corner on the velocity inputs is +0.001 ns: their minimum input delay of 0 ns counts from the mean arrival over all sinks, and the partitions' registers are clocked earlier than the top's at the fast corner.
+
+The partition's abstract carries no antenna areas, so an antenna check on the chip that reads the block through its LEF cannot see nets that end on a partition gate. The top's flow puts a diode beside each such pin on a long net, and a stricter copy of the kit's antenna deck on the block's whole GDS gave 0 markers (runs/r029). We recommend that the chip's antenna run reads the block's GDS flat.
 
 Two further items do not change the interface. The partition synthesizes to 37,168 cells against a first estimate of 18,000 (runs/r015_partition_timing_rewrite.rst), which the die size already reflects. Mutants survive in the two draws, which both pass their bars: the partition's cfg_wdata without reset and a search lane's pattern_phase not cleared (in both draws) are judged equivalent at the ports, and the BIST comparator's clear stuck at 0 and macro_wen stuck at 1 show only with a faulty memory, which the bench does not model.

@@ -428,7 +428,7 @@ The top's clk_smp structure has one root and two trunks. The root is the clk_smp
 - The top's registers are balanced among themselves in groups, a group being the registers that one cell drives. At the tree stage, on placement parasitics, every group earlier than the latest less 0.05 ns gets up to three delay buffers in front of its register pins, in up to six rounds. Once the nets are globally routed the groups spread again (0.225 ns after the tree, 0.648 ns on the global routes in back end 6, the band late and the margins beside u_group3 early), so there the groups later than the mean first lose delay buffers from the tree stage, and then the early groups get new ones in two rounds.
 - Once the nets are globally routed, the balance is measured again on routed parasitics at the slow corner. A partition that comes out late first loses delay buffers, keeping one in front of its pin to drive the long net. Then the latest of the four partitions and the top registers sets the target, and every earlier one gets delay buffers: a partition at its clock pin, the top registers at the root of their trunk, and the SRAM clock pins together with the top registers. Up to three rounds run, each followed by an incremental global route.
 - The balance is struck on global-route parasitics, and the extraction moves it. In release run 2 the top registers' clock arrival at the slow corner read mean 3.984 ns on the global routes and 3.653 ns on the finished database, while the partitions' registers moved from +0.008 to +0.104 ns to +0.238 to +0.347 ns from the top mean. On the path to adc_q[20] the same 24 buffer stages take 4.097 ns on the global routes and 3.494 ns extracted: the global-route estimate overstates the capacitance of the top's long clock nets by about 25 to 30% (runs/r026_release_run_2.rst). The flat skew came out 0.847 ns at the slow corner against 0.7 ns, and flat hold -0.002 ns on the ADC port registers into u_group0. A calibrated estimate does not serve: per group of top registers the extraction is 0.17 to 0.58 ns earlier than the global routes (0.33 ns on average), and with the global-route estimate's capacitance scaled by 0.7 the top registers still spread over 0.27 ns against 0.51 ns extracted (release run 2's 9_global_route.odb, read again).
-- The balance is therefore struck a second time on the routed top, as the first step of the ECO stage (flow/asfe/eco.tcl). The routed database is extracted as sign-off extracts it; every group of top registers clocked more than half a step (0.13 ns) before the top mean gets up to three delay buffers in front of its clock pins, and the top tree's root buffer, with the SRAM's clock pins, gets as many delay buffers (0.15 ns each) as bring the top mean to the partitions' mean less 0.05 ns. The changed nets are routed again (10_balance.odb), and the timing repair then works on a second extraction. On release run 2's layout with commit 31eab3c's route (scratch back end asfe_b1 of runs/r027) it put 33 groups and the root behind 36 chains of delay buffers, and the extraction then read the top registers at min 3.713, mean 3.939, max 4.087 ns at the slow corner, the partitions' registers at -0.049 to +0.054 ns from that mean, and the flat estimate at 0.469 ns (0.802 ns before). Release run 3 (runs/r028_release_run_3.rst) made the same layout; its own flat skew check reads 0.592 ns at the slow corner, 0.387 ns typical and 0.299 ns fast, and flat hold +0.143 ns at the slow corner (release run 2: 0.847 ns and -0.002 ns).
+- The balance is therefore struck a second time on the routed top, as the first step of the ECO stage (flow/asfe/eco.tcl). The routed database is extracted as sign-off extracts it; every group of top registers clocked more than half a step (0.13 ns) before the top mean gets up to three delay buffers in front of its clock pins, and the top tree's root buffer, with the SRAM's clock pins, gets as many delay buffers (0.15 ns each) as bring the top mean to the partitions' mean less 0.05 ns. The changed nets are routed again (10_balance.odb), and the timing repair then works on a second extraction. On release run 2's layout with commit 31eab3c's route (scratch back end asfe_b1 of runs/r027) it put 33 groups and the root behind 36 chains of delay buffers, and the extraction then read the top registers at min 3.713, mean 3.939, max 4.087 ns at the slow corner, the partitions' registers at -0.049 to +0.054 ns from that mean, and the flat estimate at 0.469 ns (0.802 ns before). Release runs 3 and 4 (runs/r028_release_run_3.rst, runs/r029_release_run_4.rst) made the same layout; their own flat skew check reads 0.592 ns at the slow corner, 0.387 ns typical and 0.299 ns fast, and flat hold +0.143 ns at the slow corner (release run 2: 0.847 ns and -0.002 ns).
 - clk_fab and tck have their own small trees. The TAP's registers are kept in the band with the rest of the band's logic, so the tck tree never crosses a partition. Both trees have too few registers for the builder's clusters, so an H-tree buffer can drive registers spread along the band: in back end 7 a sg13g2_buf_16 of tck drove six TAP registers over 0.214 pF of wire, 156 ps of clock-pin slew at the typical corner against 150 ps (runs/r022). The tree stage therefore splits each leaf of these two clocks whose registers lie more than 100 um apart along x into groups of at most 100 um, each behind its own sg13g2_buf_4, and hold on the added delay is repaired with the rest.
 
 Each partition has eight scan chains of 261 or 262 flops, stitched by location. The top threads them through u_group0 to u_group3 in the RTL, so top chains 0 to 7 cross all four partitions, and it adds chain 8 (its clk_smp registers), chain 9 (clk_fab) and chain 10 (tck), so no chain mixes clocks. No chain ends on a synchronizer's first stage, and no lock-up latch is needed inside a partition because every flop there is on the same clock edge. The TAP's falling-edge tdo register sits second in chain 10, after one rising-edge flop. It takes that flop's bit half a cycle after it was launched and passes it on half a cycle later, so the chain has one shift cycle fewer than flops and needs no lock-up latch. At the head of the chain it took scan_in at the falling edge, which the scan port's budget of half a period leaves no time for.

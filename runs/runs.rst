@@ -396,3 +396,13 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - SIGNOFF PASS, 31 passed, record 16 of 16
      - 226,600 um2 of cells
      - r028_release_run_3.rst
+   * - release run 4, make signoff from a clean checkout of 3fb9a49
+     - both
+     - sign-off and own checks
+     - +0.176 (track_group), +0.041 (asfe)
+     - 0.000
+     - +0.020 (track_group), +0.040 (asfe)
+     - 3 gcells at the top, none over a partition
+     - SIGNOFF PASS at track_group and at asfe, every own check passes; flat skew 0.592 ns slow; release 1.0
+     - 55.4% partition utilization
+     - r029_release_run_4.rst
