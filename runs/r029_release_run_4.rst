@@ -120,6 +120,37 @@ On the release's sign-off netlists and parasitics of both levels:
    * - IR pictures
      - written, one per level and rail, equal to the committed doc/images/ir_*.png
 
+Report excerpts
+---------------
+
+Worst sign-off paths of the top in mode func (report.json of build/signoff/asfe); bist gives the same, and shift's setup paths are the scan ports':
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C  0.041121 ns  u_gain_schedule/u_ram/u_macro/A_DOUT[22] to u_gain_schedule/rdata[22]$_DFF_PN0_/D
+   setup/func/typ_1p20V_25C    1.8919 ns    vel_word[15] to vel_word_q[15]$_DFF_PN0_/D
+   setup/func/fast_1p32V_m40C  2.4053 ns    vel_word[15] to vel_word_q[15]$_DFF_PN0_/D
+   hold/func/slow_1p08V_125C   0.23517 ns   vel_word[9] to vel_word_q[9]$_DFF_PN0_/D
+   hold/func/typ_1p20V_25C     0.12827 ns   u_sample_registers/gs_access_wdata[6]$_DFFE_PN0P_/Q to u_gain_schedule/u_ram/u_macro/A_DIN[6]
+   hold/func/fast_1p32V_m40C   0.040354 ns  u_sample_registers/gs_access_wdata[6]$_DFFE_PN0P_/Q to u_gain_schedule/u_ram/u_macro/A_DIN[6]
+
+Per-partition clk_smp arrival at the slow corner, late edge, from the flat skew check (build/release/checks/clock_skew/slow_1p08V_125C.log):
+
+.. code-block:: text
+
+   top              1146 sinks  min 3.883  mean 4.139  max 4.293 ns
+   top SRAM            2 sinks  min 4.223  mean 4.247  max 4.271 ns
+   u_group0         2144 sinks  min 3.747  mean 3.999  max 4.132 ns
+   u_group0 SRAM       4 sinks  min 4.189  mean 4.218  max 4.248 ns
+   u_group1         2144 sinks  min 3.818  mean 4.070  max 4.203 ns
+   u_group1 SRAM       4 sinks  min 4.259  mean 4.289  max 4.319 ns
+   u_group2         2144 sinks  min 3.727  mean 3.978  max 4.111 ns
+   u_group2 SRAM       4 sinks  min 4.168  mean 4.198  max 4.228 ns
+   u_group3         2144 sinks  min 3.791  mean 4.043  max 4.176 ns
+   u_group3 SRAM       4 sinks  min 4.233  mean 4.262  max 4.292 ns
+
+Global route congestion: the top's 9_global_route_summary.txt reads "overflow partitions 0 elsewhere 3", and the partition's reads 0.
+
 Antenna probe across the partition edge
 ---------------------------------------
 
