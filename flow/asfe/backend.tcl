@@ -459,6 +459,29 @@ proc close_partition_edges {} {
   puts "TopMetal1 edge strips closed over the partitions: $closed"
 }
 
+# Metal4 over the gain-schedule SRAM is closed. The memory's own Metal4 holds its supply stripes every
+# 11.24 um with signal blockages between them, and the global router counts the layer there as full,
+# but the detailed router still threads nets through the gaps and leaves shorts against the stripes
+# when the area beside the pin edge is busy. The memory's pins are on Metal2 at its south edge and are
+# reached from outside its box, so the obstruction takes nothing a net to the memory needs.
+proc close_sram_metal4 {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer Metal4]
+  set closed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "track_group"} {
+      continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr closed
+  }
+  if {$closed != 1} {
+    error "expected one SRAM at the top, found $closed"
+  }
+  puts "Metal4 closed over the top's SRAM"
+}
+
 # The port budgets count from the mean arrival at the registers, so every stage after the tree reads the
 # SDC with the tree marked as built.
 proc load_routed_stage {odb} {

@@ -75,6 +75,7 @@ global_connect
 file delete -force $build_dir/9_congestion.rpt $build_dir/9_congestion_repair.rpt
 align_top_tracks
 close_partition_edges
+close_sram_metal4
 global_route_tracks
 pin_access
 partitions_as PAD

@@ -198,7 +198,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 off_partitions
 legalize
-optimize_mirroring
+# No optimize_mirroring: it takes its candidates in memory-address order, so runs of one input differ.
 check_placement -verbose
 
 # SUPPLY CONNECTIONS

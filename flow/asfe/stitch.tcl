@@ -255,7 +255,7 @@ off_partitions
 
 # DETAILED PLACEMENT
 legalize
-optimize_mirroring
+# No optimize_mirroring: it takes its candidates in memory-address order, so runs of one input differ.
 check_placement -verbose
 global_connect
 check_supplies

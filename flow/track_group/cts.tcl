@@ -28,7 +28,7 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: it takes its candidates in memory-address order, so runs of one input differ.
 check_placement -verbose
 global_connect
 check_supplies

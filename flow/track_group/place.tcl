@@ -24,7 +24,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: it takes its candidates in memory-address order, so runs of one input differ.
 check_placement -verbose
 global_connect
 check_supplies

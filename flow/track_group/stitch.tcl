@@ -157,7 +157,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_clon
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: it takes its candidates in memory-address order, so runs of one input differ.
 check_placement -verbose
 global_connect
 check_supplies
