@@ -79,10 +79,8 @@ if {[dict size $group_place] > 0} {
 }
 
 # GAIN-SCHEDULE SRAM
-# Its pins are on the south edge in R0, so it is placed near the top of the band with the logic and
-# the partition u_group2 beneath it. The channel above it holds no cells: logic there would reach the
-# pins across the memory, where only TopMetal1 runs north to south, and the nets from u_group1's pins
-# over the memory run along the channel to its ends instead.
+# Its pins are on the south edge in R0, so it is placed in the upper half of the band
+# with the logic and the partition u_group2 beneath it.
 set sram_insts [list]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -96,7 +94,7 @@ set sram [lindex $sram_insts 0]
 set sram_width [ord::dbu_to_microns [[$sram getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[$sram getMaster] getHeight]]
 set sram_x [snap_down [expr {($die_width - $sram_width) / 2}] $site_width]
-set sram_y [snap_down [expr {$band_top - $sram_channel - $sram_height}] $row_height]
+set sram_y [snap_down [expr {$band_top - ($band_top - $band_bottom) / 3 - $sram_height}] $row_height]
 place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
 $sram setPlacementStatus FIRM
 
@@ -113,11 +111,11 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 # The SRAM's NWell reaches its edge, so the rows beside it stop at a wider keep-out (NW.b1: 1.8 um of
-# PWell between NWells). Above it the rows are cut up to u_group1 for the channel.
+# PWell between NWells).
 set box [$sram getBBox]
 set sram_keepout [ord::microns_to_dbu $sram_halo]
 set sram_box [list [expr {[$box xMin] - $sram_keepout}] [expr {[$box yMin] - $sram_keepout}] \
-  [expr {[$box xMax] + $sram_keepout}] [ord::microns_to_dbu $band_top]]
+  [expr {[$box xMax] + $sram_keepout}] [expr {[$box yMax] + $sram_keepout}]]
 odb::dbBlockage_create $block {*}$sram_box
 puts "rows cut beside the SRAM: [split_rows $sram_box]"
 

@@ -6,7 +6,6 @@ set channel_limit 40.0      ;# largest gap between stacked partitions
 set band_height 420.0       ;# top logic and gain-schedule SRAM
 set partition_halo 1.92     ;# keep-out around every partition and the SRAM
 set sram_halo 5.0           ;# the SRAM's row keep-out, wide enough for NW.b1 against its NWell
-set sram_channel 40.0       ;# cell-free routing channel between the SRAM and u_group1
 
 # POWER GRID
 set strap_width 10.0        ;# TopMetal2, both rails

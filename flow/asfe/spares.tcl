@@ -25,18 +25,16 @@ proc module_cells {module} {
 }
 
 # KEEP-OUTS
-# The partitions and the SRAM with their halos, the cell-free channel above the SRAM, and the channels
-# between partitions, which stay closed until the stitch.
+# The partitions and the SRAM with their halos, and the channels, which stay closed until the stitch.
 set keepouts [channel_boxes]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set sram [expr {[[$inst getMaster] getName] ne "track_group"}]
-  set halo [ord::microns_to_dbu [expr {$sram ? $sram_halo : $partition_halo}]]
+  set halo [ord::microns_to_dbu [expr {[[$inst getMaster] getName] eq "track_group" ? $partition_halo : $sram_halo}]]
   set box [$inst getBBox]
-  set top [expr {$sram ? [[[$block findInst u_group1] getBBox] yMin] : [$box yMax] + $halo}]
-  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] $top]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 
 # TARGETS
@@ -105,8 +103,8 @@ foreach {name clock x y slot} $targets {
   spare_place $insts {*}$point
   # A placed cluster keeps the next one out, since two targets pushed out of one keep-out can meet.
   lassign $point cx cy
-  lappend keepouts [list [expr {$cx - [lindex $extent 0] / 2 - $gap}] [expr {$cy - [lindex $extent 1] / 2}] \
-    [expr {$cx + [lindex $extent 0] / 2 + $gap}] [expr {$cy + [lindex $extent 1] / 2}]]
+  lappend keepouts [list [expr {$cx - [lindex $extent 0] / 2}] [expr {$cy - [lindex $extent 1] / 2}] \
+    [expr {$cx + [lindex $extent 0] / 2}] [expr {$cy + [lindex $extent 1] / 2}]]
   lappend spares {*}$insts
   dict set clusters $name $clock
   dict set points $name $point
