@@ -3,7 +3,7 @@ asfe,bench_output_samples_per_cycle,14.4
 asfe,cell_area_um2,230745
 asfe,core_area_um2,5.39777e+06
 asfe,die_area_um2,5.40967e+06
-asfe,excepted_endpoints,2934
+asfe,excepted_endpoints,2938
 asfe,exceptions,24
 asfe,hold_slack_ns,0.042364
 asfe,max_delays_ns,47.14
