@@ -397,7 +397,7 @@ Over a partition the top has no horizontal layer: Metal1 to Metal5 are the parti
 - TopMetal1 for the global router. The global router reads fewer TopMetal1 resources over a partition than its free tracks give (95,608 on back end 7's tree, where three tracks in each gap would give about 135,000), so it sends u_group0's and u_group3's nets round the margins, and where the margin beside the band's corner is full it has twice taken a net up a TopMetal1 column and back west on Metal5 through u_group1 (net1035 in runs/r022, net1102 in runs/r025). While it runs, TopMetal1 gets tracks at half the pitch and half the capacity, and the real tracks are put back for the detailed router.
 - Bridges. A net whose pins lie below and above one partition and whose global route still runs through it below TopMetal1 gets new guides before the detailed route: a TopMetal1 column over the partition with a free track, the nearest to its pins, joined to each pin's gcell in the pin's own row. Nets that only cut a partition's corner in a straddling gcell are left to the detailed router, which routed them in back ends 7 and 8.
 - A gap for each rule net. The clock tree's trunk nets carry the tree builder's non-default rule, which doubles TopMetal1's spacing to 3.28 um, so over a partition such a net fits only on the middle track of a gap between two stripes and takes the whole gap, where the global router counts one track. In release run 2 the clk_fab root net (net2530) crossed u_group1 in a gap beside two other nets, and the detailed router left 36 markers on it and its neighbours after 20 iterations (runs/r026_release_run_2.rst). Before the detailed route, each rule net that crosses a partition therefore gets new guides on the middle track of a gap that no other net crosses, the one that adds the least wire along its pin rows; net2530 moves to x = 343.72 um, about 200 um of Metal5 longer.
-- Routing over the gain-schedule SRAM. The SRAM is 416.64 um wide, and its pins lie on Metal2 along its south edge. Over it, Metal2 and Metal3 are the SRAM's, its Metal4 holds its supply stripes every 11.24 um with blockages between them, and Metal5 carries the grid's straps, so TopMetal1 is the only layer that crosses it north to south. A third of the band lies above it with logic in it, and about 235 nets run over it, among them the 32 read-data nets from the pin buffers at its south edge to the registers placed above it. The global router counts TopMetal1 over the SRAM as full in every gcell and Metal4 as closed, while the detailed router still threaded nets through the Metal4 gaps; in release 1.1's first release run (runs/r034) it left 75 markers there. From release 1.1 Metal4 over the SRAM is closed by an obstruction before the global route, so the detailed router keeps to the global router's view. This is not a margin: on other builds the closure left 2 and 6 markers over the SRAM's pin edge on TopMetal1 (runs/r035). Moving the SRAM up under u_group1 with a 40 um channel free of cells routed clean on three builds, but u_group1's sts_integ_sum pins (x = 740 to 957 um) lie over the SRAM's span, and their nets to the rate estimator's integrator sum then have to go round it: the first global route read -0.638 ns there (-0.134 ns worst on release run 1's top), and sign-off failed setup by 0.208 ns, so it was left out (runs/r035).
+- Routing over the gain-schedule SRAM. The SRAM is 416.64 um wide, and its pins lie on Metal2 along its south edge. Over it, Metal2 and Metal3 are the SRAM's, its Metal4 holds its supply stripes every 11.24 um with blockages between them, and Metal5 carries the grid's straps, so TopMetal1 is the only layer that crosses it north to south. A third of the band lies above it with logic in it, and 235 nets ran over it on one build (runs/r035), 62 of them north to south on TopMetal1, among them 20 read-data nets from the pin buffers at its south edge to the registers placed above it. The global router counts TopMetal1 over the SRAM as full in every gcell and Metal4 as closed, while the detailed router still threaded nets through the Metal4 gaps; in release 1.1's first release run (runs/r034) it left 75 markers there. From release 1.1 Metal4 over the SRAM is closed by an obstruction before the global route, so the detailed router keeps to the global router's view. This is not a margin: on other builds the closure left 2 and 6 markers over the SRAM's pin edge on TopMetal1 (runs/r035). Moving the SRAM up under u_group1 with a 40 um channel free of cells routed clean on three builds, but u_group1's sts_integ_sum pins (x = 740 to 957 um) lie over the SRAM's span, and their nets to the rate estimator's integrator sum then have to go round it: the first global route read -0.638 ns there (-0.134 ns worst on release run 1's top), and sign-off failed setup by 0.208 ns, so it was left out (runs/r035).
 - Antennas. Repair runs on the global routes (jumpers first, then diodes) with a ratio margin of 30%, before the detailed route, which then routes the diodes' nets with everything else. Rounds after the detailed route take only what is left, because each of them reroutes whole regions: in back end 7 three such rounds took the route from 8 markers to 47 (runs/r022).
 
 - Timing ECO on the routed top. The routed database is extracted as sign-off extracts it, and the ECO stage then grows a clock buffer whose register clock pins read over 0.20 ns of slew at the slow corner (about 0.12 ns at the typical corner on the leaf that needed it, against 150 ps), resizes cells on paths that miss setup by up to 0.04 ns of margin, and puts a delay cell in front of each pin whose hold slack at the slow or fast corner lies below 0.03 ns. On the scratch back end of runs/r025 the extraction read hold -0.053 ns on a scan-data pin where the global route had read at least +0.096 ns, so hold is judged again after extraction.

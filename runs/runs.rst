@@ -456,3 +456,13 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - partition SIGNOFF PASS; top SIGNOFF FAIL in routing, drc, lvs and record; own checks pass; flat skew 0.608 ns slow; builds found not to repeat (mirroring in the partition's clock-tree stage)
      - top IR 0.293% with two-cut stacks
      - r034_release_1_1_run_1.rst
+   * - repeatable builds and the route over the SRAM (scratch builds A, B and T1 to T3, trials k1 to k6)
+     - both
+     - sign-off under --release (partition A, top A), routed trials
+     - +0.126 (track_group), +0.285 (asfe)
+     - 0.000
+     - +0.0004 (track_group), +0.075 (asfe)
+     - top A: 1 gcell over a partition (u_group1's south-west corner), 0 elsewhere; 0 router markers at every stage
+     - two builds equal in every layout; Metal4 closed over the SRAM kept; the SRAM channel trial routed clean but failed setup by 0.208 ns and was dropped
+     - runs/signoff.csv: top excepted endpoints 2938
+     - r035_repeatable_builds_and_sram_route.rst
