@@ -131,7 +131,7 @@ The plan was reviewed before design work by working concrete cases through it. E
      - Decap filled every free site before the first detailed route, but both levels add cells after it (antenna rounds, the top's 36 clock delay chains, eight delay cells at the gain-schedule SRAM's A_MEN and A_BIST_DIN, a larger test_mode driver). Those cells would find no site near their pins, and decap placed after routing breaks M1.b.
      - high
      - Decap goes in to a capacitance target, hot spots first, and takes at most 60% of the free sites in any 40 um bin, with keep-outs at the top's known late cells. The ECO stages remove decap under any new or resized cell before legalizing.
-     - scratch top route with decap (global-route overflow over the partitions, router markers), flat skew and flat hold, DRC without waiver (runs/r032)
+     - scratch top route with decap (global-route overflow over the partitions, router markers), flat skew and flat hold, DRC without waiver (runs/r032, and release 1.1's release run, runs/r036)
    * - H2
      - Plain sg13g2_dfrbp_1 spare flops fail the floorplan check, which rejects any flop that is not a scan flop, and a register built from one would stand outside full scan.
      - high
@@ -141,7 +141,7 @@ The plan was reviewed before design work by working concrete cases through it. E
      - A cluster takes about 240 um2 with scan flops and the tie cells that the fanout limit needs, not 150, so 24 clusters would take the partition to the floorplan check's limit before their clock leaf buffers.
      - medium
      - 16 clusters in the partition (0.37% of the core).
-     - floorplan check's utilization on the finished partition
+     - floorplan check's utilization on the finished partition (55.8% with spares in runs/r036)
    * - H4
      - Every spare flop was on clk_smp, so a new AHB-readable status bit or a TAP change had no spare in its domain, and a clk_smp spare there would be an unsynchronized crossing.
      - medium
@@ -151,5 +151,5 @@ The plan was reviewed before design work by working concrete cases through it. E
      - The flat timing check counted the port budgets from the mean arrival over all registers of both levels, while the top's sign-off and the integration notes count them from the top's own registers, so a hold fix to the flat reference would add about 0.2 ns of delay cells to every ADC and velocity input at the fast corner.
      - medium
      - The port budgets keep one reference, the top's own registers, and the flat check places its reference pins among them.
-     - flat timing check (reference pins printed per clock), its figure on vel_word[9] in the release record
+     - flat timing check (reference pins printed per clock), its figure on vel_word[9] in the release record (+0.205 ns, runs/r036)
 

@@ -3,7 +3,7 @@ Integration notes
 
 asfe is the 16-track asynchronous sampling front end of the tape channel chip, built as one hardened block in IHP SG13G2. It runs from three asynchronous clocks (the 140 MHz sample clock clk_smp, the AHB-Lite clock clk_fab and the test clock tck) and one supply pair, VDD and VSS. Inside the block, four copies of the hardened partition track_group (u_group0 to u_group3, four tracks each) are stacked around a band that holds the top logic and the gain-schedule SRAM. The chip holds two of these blocks.
 
-The block is signed off at commit 3fb9a49, release 1.0: `make signoff` from a clean checkout of that commit (release run 4, runs/r029_release_run_4.rst) gives SIGNOFF PASS at the partition and at the top, and every own check passes. The open items are listed in the last section. Every figure in these notes names the run it comes from. The pin tables were read from the finished top database of runs/r013_top_back_end_3.rst; the top's own pins have not moved since, while the partition's band-edge pins, which are internal to the block, now sit on free TopMetal1 tracks (Specification, section Band pin plan).
+The block is signed off at commit 43922f2, release 1.1: `make signoff` from a clean checkout of that commit (runs/r036_release_1_1_run_2.rst) gives SIGNOFF PASS at the partition and at the top under the release bars, and every own check passes. Release 1.1 adds spare cells, decap and pin antenna areas to release 1.0 (commit 3fb9a49, runs/r029_release_run_4.rst) and changes nothing in function. The open items are listed in the last section. Every figure in these notes names the run it comes from. The pin tables were read from the finished top database of runs/r013_top_back_end_3.rst; the top's own pins have not moved since, while the partition's band-edge pins, which are internal to the block, now sit on free TopMetal1 tracks (Specification, section Band pin plan).
 
 Outline
 -------
@@ -61,7 +61,7 @@ The die is 1574.40 x 3436.02 um (5.41 mm2). The core runs from y = 3.78 to 3432.
 
 The west and east margins (x = 0 to 60 um and 1514.40 to 1574.40 um) hold the port registers of the track buses. u_group2 and u_group3 are mirrored so that every partition's band-facing edge points at the band.
 
-The finished build holds the stream, a DEF, the routed netlist and its parasitics at the slow, typical and fast corners. No abstract (LEF) or timing model (Liberty) of asfe itself has been written yet.
+`make handoff` writes one folder per level under build/handoff/. The block's folder, asfe/, holds the stream (asfe.gds), the abstract with pin antenna areas (asfe.lef), a Liberty view per corner (asfe_slow.lib, asfe_typ.lib, asfe_fast.lib, each written in a session of its own), the routed netlist (asfe.v), the parasitics per corner, the SDCs, the spare list (asfe_spares.csv), the partition's abstract and views it was built on, and MANIFEST.tsv with each file's size and SHA-256. The partition's folder, track_group/, holds the same for the partition. `make check-handoff-views` reads the partition's LEF and Liberty back against its database and sign-off timing.
 
 Pins
 ----
@@ -284,26 +284,26 @@ The three clocks are asynchronous to each other, and every crossing between them
      - pin
      - period, func and bist
      - period, shift
-     - mean insertion delay to the top's port registers, slow / typical / fast
+     - mean insertion delay to the top's own registers, slow / typical / fast
    * - clk_smp
      - west edge, y = 1718.22 um, Metal3
      - 7.14 ns
      - 40 ns
-     - 3.875 / 2.451 / 1.685 ns
+     - 3.922 / 2.485 / 1.710 ns
    * - clk_fab
      - north edge, x = 2.40 um, Metal2
      - 13.33 ns
      - 40 ns
-     - 1.345 / 0.895 / 0.642 ns
+     - 1.448 / 0.959 / 0.686 ns
    * - tck
      - south edge, x = 2.40 um, Metal2
      - 40 ns
      - 40 ns
-     - 1.662 / 1.088 / 0.765 ns
+     - 1.668 / 1.092 / 0.768 ns
 
-The insertion delays are sign-off's means over the port registers of each clock in release run 1 (runs/r023), the arrival that the port budgets count from; the port registers of each clock lie within 0.192 ns (clk_smp), 0.032 ns (clk_fab) and 0.148 ns (tck) of that mean at the slow corner. The pin positions are those of runs/r013 and have not moved.
+The insertion delays are sign-off's mean clock arrivals at the top's own registers in release 1.1 (runs/r036), the arrival that the port budgets count from. On the flow's final extraction the top's registers of each clock lie within 0.206 ns (clk_smp), 0.133 ns (clk_fab) and 0.219 ns (tck) of that mean at the slow corner. Release 1.0 gave 3.875, 1.345 and 1.662 ns at the slow corner (runs/r023); the top's clock moved with the partitions' clock plan and the balance on the extracted route (runs/r027, runs/r033). The pin positions are those of runs/r013 and have not moved.
 
-clk_smp enters at the middle of the band. The top builds its own tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the block lies within 0.7 ns. Flat over 9,740 register and SRAM clock pins, the spread was 0.668 ns at the slow corner, 0.426 ns typical and 0.313 ns fast in release run 1 (runs/r023); at the slow corner it ran from a lane register of u_group3 (3.613 ns) to u_group1's capture-buffer clock pin (4.281 ns), and the top's port registers lay within 0.192 ns of their mean (3.875 ns). In release run 2 (runs/r026) it was 0.847 ns at the slow corner, over the limit, from the ADC port register adc_q[20] (3.494 ns) to the same capture-buffer pin (4.341 ns). With the clock balanced again on the extracted route (runs/r027) it is 0.592 ns at the slow corner in release run 3 (runs/r028), from a lane register of u_group2 (3.727 ns) to u_group1's capture-buffer pin (4.319 ns), 0.387 ns typical and 0.299 ns fast. clk_fab and tck each have a small tree of their own. The TAP's tdo register works on the falling edge of tck.
+clk_smp enters at the middle of the band. The top builds its own tree for the band and the margins and reaches each partition's clock pin early by the partition's insertion delay, so that every register and SRAM clock pin of the block lies within 0.7 ns. Flat over 9,740 register and SRAM clock pins, the spread was 0.668 ns at the slow corner, 0.426 ns typical and 0.313 ns fast in release run 1 (runs/r023); at the slow corner it ran from a lane register of u_group3 (3.613 ns) to u_group1's capture-buffer clock pin (4.281 ns), and the top's port registers lay within 0.192 ns of their mean (3.875 ns). In release run 2 (runs/r026) it was 0.847 ns at the slow corner, over the limit, from the ADC port register adc_q[20] (3.494 ns) to the same capture-buffer pin (4.341 ns). With the clock balanced again on the extracted route (runs/r027) it is 0.592 ns at the slow corner in release run 3 (runs/r028), from a lane register of u_group2 (3.727 ns) to u_group1's capture-buffer pin (4.319 ns), 0.387 ns typical and 0.299 ns fast. In release 1.1 (runs/r036) it is 0.566 ns at the slow corner over 9,908 pins, the spare flops among them, from a lane register of u_group3 (3.799 ns) to u_group1's capture-buffer BIST clock pin (4.365 ns), 0.374 ns typical and 0.291 ns fast. clk_fab and tck each have a small tree of their own. The TAP's tdo register works on the falling edge of tck.
 
 The clock gates (sg13g2_slgcp_1) take scan_en as their test enable, so every gate is open while scan_en is 1.
 
@@ -675,55 +675,49 @@ An ECO takes a cluster near the change on the clock of the logic it changes, pic
 Status and open items
 ---------------------
 
-Release 1.1 is in progress on main. It adds the spare cells (section Spare cells), decap to each level's switched capacitance (232.1 pF in a partition, 151.8 pF at the top) and the pin antenna areas of the abstracts, and changes nothing in function. Its first release run (runs/r034_release_1_1_run_1.rst, commit 7d90a30) gives SIGNOFF PASS at the partition under the release bars. The top fails routing, DRC and LVS on one knot of nets over the gain-schedule SRAM's south pin edge, and its record, and every own check passes. The builds do not yet repeat from run to run (the clock-tree stage's mirroring of two delay buffers), so the next release run waits for repeatable builds and a clean route over the SRAM. Until then the hand-off stands at release 1.0.
+The design is signed off at commit 43922f2, release 1.1. `make signoff` of that commit from a clean checkout (runs/r036_release_1_1_run_2.rst, 2 hours 59 minutes) gives SIGNOFF PASS at the partition (30 checks) and at the top (31 checks) under the release bars, and every own check passes. Release 1.0 is commit 3fb9a49 (runs/r029_release_run_4.rst), signed off the same way; 1.1 adds the spare cells (section Spare cells), decap to each level's switched capacitance and the pin antenna areas of the abstracts, and changes nothing in function. The list of pending sign-off items (signoff/pending) is empty.
 
-The design is signed off at commit 3fb9a49, release 1.0. In release run 4 (runs/r029_release_run_4.rst), `make signoff` of that commit, the sign-off under the release bars gives SIGNOFF PASS at the partition and at the top, and every own check passes. The layouts and figures equal those of release run 3 (runs/r028), whose top failed on its record alone. The list of pending sign-off items (signoff/pending) is empty.
-
-.. list-table:: Sign-off and own-check results, release run 4
+.. list-table:: Sign-off and own-check results, release 1.1 (runs/r036)
    :header-rows: 1
 
    * - check
      - result
-     - run
    * - partition sign-off
-     - SIGNOFF PASS, setup +0.176 ns, hold +0.020 ns
-     - runs/r029
+     - SIGNOFF PASS, setup +0.126 ns (slow), hold +0.0004 ns (fast, u_bist/hold into the capture buffer's A_MEN)
    * - top sign-off
-     - SIGNOFF PASS, 31 checks
-     - runs/r029
-   * - top setup and hold, every mode and corner, partitions through their Liberty views
-     - pass: setup +0.041 ns (slow, func and bist), hold +0.040 ns (fast)
-     - runs/r029
+     - SIGNOFF PASS, setup +0.285 ns (slow), hold +0.075 ns (fast), in every mode
    * - flat timing over both levels
-     - passes in every mode: setup +0.041 ns and hold +0.143 ns at the slow corner, +1.800 ns and +0.072 ns typical, +2.420 ns and +0.001 ns fast (vel_word[9] into vel_word_q[9])
-     - runs/r029
+     - passes in every mode: setup +0.134 ns and hold +0.119 ns at the slow corner, +1.674 ns and +0.064 ns typical, +2.315 ns and +0.002 ns fast (the partition's A_MEN path); vel_word[9] into vel_word_q[9] +0.205 ns at the fast corner, counted from the top's own registers
    * - DRC, routing, LVS, antenna
-     - clean
-     - runs/r029
+     - clean at both levels; 0 router markers at every stage of the top
    * - clock-pin slew, typical; electrical
-     - pass (114.98 ps against 150 ps)
-     - runs/r029
+     - pass (109.6 ps in the partition, 78.9 ps at the top, against 150 ps)
    * - flat clk_smp skew
-     - 0.592 ns at the slow corner, 0.387 ns typical, 0.299 ns fast, against 0.7 ns
-     - runs/r029
+     - 0.566 ns at the slow corner, 0.374 ns typical, 0.291 ns fast, against 0.7 ns
    * - static IR drop on the virus, summed over both levels at 1.25 x power
-     - 0.278% (VDD) and 0.292% (VSS) against 2%
-     - runs/r029, runs/r024
+     - 0.726% (VDD) and 0.471% (VSS) against 2% (partition 0.128% and 0.113%, top 0.454% and 0.264%)
    * - power on the virus, typical
-     - 46.8 mW a partition, 217.8 mW for the block
-     - runs/r029
+     - 47.3 mW a partition, 221.3 mW for the block
+   * - decap
+     - 7,245 cells and 232.16 pF a partition, 4,464 cells and 151.81 pF at the top, 1,080 pF in the block
+   * - spare clusters
+     - 16 a partition, 23 at the top, every one complete and in place; spare lists in the hand-off
    * - scan shift of all eleven chains, four-state reset, BIST on the final netlists from both starts
      - pass
-     - runs/r029
    * - throughput on the virus workload
      - 14.4 outputs per cycle against at least 14.35
-     - runs/r029
    * - record of the main figures
      - passes at both levels (15 of 15, 16 of 16)
-     - runs/r029
 
-The integrator should know that the top's clock is balanced a second time on the extracted route, at the start of its ECO stage (runs/r027): the top's registers now reach their clock at about the partitions' mean at the slow corner (top mean 3.942 ns, partitions -0.049 to +0.037 ns from it), about 0.29 ns later than in release run 2. The port budgets count from the mean clock arrival, so the ADC and velocity port registers' clock moved with it; the partition views and pins did not change. In release 1.0 the flat check counted the velocity inputs' minimum input delay from the mean arrival over all sinks, where the partitions' earlier registers pull it down at the fast corner, and read +0.001 ns of hold. Counted from the top's own registers, as the budgets are, the same path reads +0.085 ns in the scratch run of release 1.1 (runs/r032).
+Against release 1.0 the integrator sees these changes: the top's clock reaches its registers about 0.05 ns later at the slow corner (section Clocks), with the port budgets counting from that arrival; the partition's abstract and the block's abstract carry pin antenna areas; the block holds decap and spare clusters; the power on the virus is 221.3 mW against 217.8 mW. The pins, the outline and the supply straps and stripes are unchanged; the top's via stacks from the cell rails to the stripes are two cuts per via layer (runs/r033). As in release 1.0, the top's clock is balanced a second time on the extracted route at the start of its ECO stage (runs/r027), and the partitions' clock pins are now delayed in whole or about half steps so that the partitions lie within 0.025 ns of each other on the flow's extraction (runs/r033).
 
-In release 1.0 the partition's abstract carries no antenna areas, so an antenna check on the chip that reads the block through its LEF cannot see nets that end on a partition gate. The top's flow puts a diode beside each such pin on a long net, and a stricter copy of the kit's antenna deck on the block's whole GDS gave 0 markers (runs/r029). Later hand-offs carry pin antenna areas in both abstracts (section Partition abstract). The diodes at the partition edges stay: on the scratch run's layout of release 1.1, 27 nets into the partitions break the antenna ratio without them (runs/r032). The chip's antenna run should still read the block's GDS flat.
+In release 1.0 the flat check counted the velocity inputs' minimum input delay from the mean arrival over all sinks, where the partitions' earlier registers pull it down at the fast corner, and read +0.001 ns of hold on vel_word[9]. Counted from the top's own registers, as the budgets and the top's sign-off count it, the same path reads +0.205 ns in release 1.1.
 
-Two further items do not change the interface. The partition synthesizes to 37,168 cells against a first estimate of 18,000 (runs/r015_partition_timing_rewrite.rst), which the die size already reflects. Mutants survive in the two draws, which both pass their bars: the partition's cfg_wdata without reset and a search lane's pattern_phase not cleared (in both draws) are judged equivalent at the ports. The BIST comparator's clear stuck at 0 and macro_wen stuck at 1 survived release 1.0, and the bench's BIST run now catches them with a stuck cell in its simulation model of the SRAM.
+The abstracts' pin antenna areas let an antenna check that reads the block through its LEF see the nets into the partitions. The diodes that the top's flow puts at the partition edges stay: with them disconnected, 32 nets into the partitions break the antenna ratio on release 1.1's layout (`make probe-edge-diodes`, runs/r036). The chip's antenna run should still read the block's GDS flat.
+
+Open items, none of them a missed limit:
+
+- The partition's fast-corner hold of +0.0004 ns (+0.002 ns flat) into the capture buffer's A_MEN is positive but thin.
+- The top's first global route overflows in one gcell that straddles u_group1's south-west corner (runs/r036); the router's own per-layer report reads 0, and the detailed route ends with 0 markers.
+- The partition synthesizes to 37,168 cells against a first estimate of 18,000 (runs/r015_partition_timing_rewrite.rst), which the die size already reflects.
+- Mutants survive in the two draws, which both pass their bars: the partition's cfg_wdata without reset and a search lane's pattern_phase not cleared are judged equivalent at the ports. The BIST comparator's clear stuck at 0 and macro_wen stuck at 1, which survived release 1.0, are caught by the bench's BIST run with a stuck cell in its simulation model of the SRAM (runs/r031).

@@ -415,8 +415,9 @@ The sign-off runs under the power virus (runs/r024_power_virus_and_ir.rst, from 
 - Top: 1.51 mV (VDD) and 1.42 mV (VSS) at 217.7 mW with the six taps per rail, 0.126% and 0.118% against 1.2%, a tenth of the share. The worst cells are margin clock buffers near the middle of the die's height, farthest along the stripes from the north and south straps. The margin is in the 328 um of TopMetal1 per rail across the die and the 10 um TopMetal2 straps every 100 um; the current crosses 1.65 mm from each edge to the middle in the stripes, as the architecture expected.
 - Both levels summed and scaled by 1.25: 0.280% (VDD) and 0.290% (VSS) against 2% per rail.
 - With the top's stacks at two cuts per via layer (release 1.1, first release run, runs/r034): top 3.52 mV, 0.293% (VDD) and 0.237% (VSS) at 219.6 mW, a quarter of its share, with register clock buffers as the worst cells; summed and scaled, 0.516% and 0.436%.
+- Release 1.1 (runs/r036, the same grid): top 5.44 mV, 0.454% (VDD) and 0.264% (VSS) at 221.3 mW, 38% of its share, the worst cell a register-tree clock buffer in the east margin at the die's mid-height; partition 0.128% and 0.113%; summed and scaled, 0.726% and 0.471%.
 
-The grid was sized for the signal tracks, not for the drop, and the drop confirms that this is safe with a margin of about seven times at the summed level. A smaller stripe share would give the top more TopMetal1 tracks over the partitions, which the routing of u_group0's nets across u_group1 could use.
+The grid was sized for the signal tracks, not for the drop, and the drop confirms that this is safe: the summed, scaled drop used about a seventh of the 2% in release 1.0 and about a third of it (0.726% on VDD) in release 1.1, whose two-cut stacks carry the top's current from the rails to the stripes (runs/r036). A smaller stripe share would give the top more TopMetal1 tracks over the partitions, which the routing of u_group0's nets across u_group1 could use.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~

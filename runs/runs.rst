@@ -466,3 +466,13 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - two builds equal in every layout; Metal4 closed over the SRAM kept; the SRAM channel trial routed clean but failed setup by 0.208 ns and was dropped
      - runs/signoff.csv: top excepted endpoints 2938
      - r035_repeatable_builds_and_sram_route.rst
+   * - release 1.1, run 2: make signoff from a clean checkout of 43922f2 (release 1.1)
+     - both
+     - sign-off under --release and own checks
+     - +0.126 (track_group), +0.285 (asfe)
+     - 0.000
+     - +0.0004 (track_group), +0.075 (asfe)
+     - top: 1 gcell over u_group1's south-west corner at the first global route (0 on every layer in the router's own report); 0 router markers at every stage
+     - SIGNOFF PASS at both levels; every own check passes; flat skew 0.566 ns slow; vel_word[9] hold +0.205 ns; 32 nets still need the edge diodes
+     - decap 232.16 pF a partition, 151.81 pF at the top; 55.8% partition utilization
+     - r036_release_1_1_run_2.rst
