@@ -672,6 +672,36 @@ The spare flops are stitched into their domain's chains with D tied low, rather 
 
 An ECO takes a cluster near the change on the clock of the logic it changes, picked from the list by its clock and position. For a gate it moves the inputs it needs off the tie nets onto the new signals and connects the open output. For a flop it rewires D and Q only. The flop is already on its domain's scan chain, so its scan data and scan enable stay as they are, and Q keeps its link to the next flop of the chain beside its new loads. The change is made in metal layers only, since every spare cell is already placed and powered. A partition spare is changed once in the partition's layout, which changes all four copies.
 
+Revision 2
+----------
+
+Revision 2 is a metal-only change of release 1.1's top, made on the top's spare cells with every base layer and TopVia1, TopMetal1, TopVia2 and TopMetal2 held. The partition, its abstract and its GDS stay release 1.1's. Its source is the patch set in eco/eco1 (RTL, reference model and bench), which `make eco1-source` applies to a copy, and its layout is written by the ECO stage (`make eco1-final`) on release 1.1's routed top as make rebuilds it.
+
+For software, EST_STATUS gains bit 21 (lock_lost) and ID reads 0xA5FE0002 (doc/interface.rst, Top registers). Revision 1 reads bit 21 as 0, so a driver that tests the bit works on both revisions and can tell them apart by ID.
+
+For the integrator, the pins, the outline, the supply straps and stripes and the clock tree are unchanged, and only the masks of Metal1 to Metal5 and Via1 to Via4 differ from release 1.1. The hand-off adds the folder asfe_eco1 (`make handoff-asfe-eco1`) with the revision's GDS, netlist, parasitics per corner, SDCs, abstract and Liberty per corner, the spare list with the used cells marked, the change list and the list of changed masks, which comes from a layer-by-layer comparison of the two streams and fails when any other layer differs.
+
+.. list-table:: Spare cells used by revision 2 (runs/r038)
+   :header-rows: 1
+
+   * - function
+     - clusters
+     - cells
+   * - lock history and falls, two lanes a cluster
+     - spare_band_c03 to c06, c11 to c14
+     - 16 flops, inverters, NOR2, A21OI and one multiplexer
+   * - fall tree
+     - spare_band_c02, c04, c05, c11, c12
+     - NAND2, NOR2 and one buffer
+   * - lock_lost flag and read path into response_data[21]
+     - spare_band_c10, c11, c12
+     - one flop, A21OI, inverter, two multiplexers and one buffer
+   * - ID bits 1 and 0
+     - spare_fab_c00, spare_fab_c01
+     - two inverters, two NOR2 and one multiplexer
+
+The next ECO picks from the cells whose used column in revision 2's spare list is empty. A cluster with used cells still offers its other cells, whose inputs stay on the cluster's tie nets. A spare gate whose output pin lies under a held Metal2 wire of another net could not be reached without moving that wire, so the ECO stage's router reported a short there. The stage therefore took other gates of the same kind, and the next ECO should check the output pins it picks in the same way (runs/r038).
+
 Status and open items
 ---------------------
 

@@ -402,6 +402,8 @@ Top registers (AHB-Lite)
 
 The slave decodes ahb_haddr[11:0] when ahb_hsel is 1. Only 32-bit word transfers are supported; other sizes are answered with ERROR. Fabric-domain registers take writes at zero wait states and reads with two wait states, so a read that follows a write to the same register returns the new value. Sample-domain registers and the gain schedule are reached through a four-phase request and acknowledge handshake, with wait states until the acknowledge returns (typically 8 to 12 fabric cycles).
 
+The block has two revisions. Revision 2 adds EST_STATUS bit 21 and is otherwise the same as revision 1. Software tells them apart by the ID register, which reads 0xA5FE0001 in revision 1 and 0xA5FE0002 in revision 2.
+
 .. list-table::
    :header-rows: 1
 
@@ -415,7 +417,7 @@ The slave decodes ahb_haddr[11:0] when ahb_hsel is 1. Only 32-bit word transfers
      - ID
      - fabric
      - RO
-     - 0xA5FE0001
+     - 0xA5FE0001 (revision 1), 0xA5FE0002 (revision 2)
      - block identity and revision
    * - 0x004
      - BIST_CTRL
@@ -488,7 +490,7 @@ The slave decodes ahb_haddr[11:0] when ahb_hsel is 1. Only 32-bit word transfers
      - sample
      - RO
      - 0
-     - bits 4:0 number of locked lanes, bit 8 seed pending, bits 19:16 last accepted search index, bit 20 a search result was accepted since the last read
+     - bits 4:0 number of locked lanes, bit 8 seed pending, bits 19:16 last accepted search index, bit 20 a search result was accepted since the last read, bit 21 lock_lost (revision 2, reads 0 in revision 1) the lock of a track fell since the last read, for any cause including the disabling of a locked track
    * - 0x200 to 0x2FC
      - GROUP_REGS
      - sample
@@ -535,6 +537,8 @@ Collisions and order
      - ignored
    * - AHB write then read of one fabric register back to back
      - the read returns the written value (two wait states on reads)
+   * - EST_STATUS read and a set of bit 20 or bit 21 in the same clk_smp cycle
+     - the set wins. The read returns the bit as it was, and the bit stays 1 for the next read
 
 Resets
 ------
@@ -545,8 +549,8 @@ Resets
    * - reset asserted alone
      - what is seen
    * - rst_smp_n
-     - det_valid and det_lock go to 0 within one cycle of clk_smp if it runs, or asynchronously through the partitions' own reset if it is stopped, and det_data to 0. STATUS bit 0 is set asynchronously in the fabric domain and read through a two-stage clk_fab synchronizer. While it is set, a sample-domain transfer in progress ends, and each new one is answered, with ERROR; fabric registers answer as usual. The flag clears two clk_fab cycles after the synchronized sample reset is released. The sample registers come out of reset at their reset values, gs_not_loaded at 1 and the common spacing at 0x200000 with both gain codes 0
+     - det_valid and det_lock go to 0 within one cycle of clk_smp if it runs, or asynchronously through the partitions' own reset if it is stopped, and det_data to 0. STATUS bit 0 is set asynchronously in the fabric domain and read through a two-stage clk_fab synchronizer. While it is set, a sample-domain transfer in progress ends, and each new one is answered, with ERROR; fabric registers answer as usual. The flag clears two clk_fab cycles after the synchronized sample reset is released. The sample registers come out of reset at their reset values, gs_not_loaded at 1, EST_STATUS bit 21 (revision 2) at 0 and the common spacing at 0x200000 with both gain codes 0
    * - ahb_hresetn
-     - the slave answers HREADYOUT 1 and HRESP OKAY and accepts nothing. A transfer in progress towards the sample domain is abandoned on the fabric side; a sample-side access already started completes there and its acknowledge is dropped. The first transfer after release, two edges after ahb_hresetn rises, is accepted
+     - the slave answers HREADYOUT 1 and HRESP OKAY and accepts nothing. A transfer in progress towards the sample domain is abandoned on the fabric side; a sample-side access already started completes there and its acknowledge is dropped. The first transfer after release, two edges after ahb_hresetn rises, is accepted. Sample-domain registers keep their values, EST_STATUS bit 21 (revision 2) among them. An EST_STATUS read that had already started on the sample side still clears bits 20 and 21, although its data never reaches the bus
    * - trst_n
      - the TAP goes to Test-Logic-Reset with IDCODE selected; tdo is not driven by data (held at 0). A TAP BIST start already synchronized into the sample domain is not withdrawn

@@ -476,3 +476,23 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - SIGNOFF PASS at both levels; every own check passes; flat skew 0.566 ns slow; vel_word[9] hold +0.205 ns; 32 nets still need the edge diodes
      - decap 232.16 pF a partition, 151.81 pF at the top; 55.8% partition utilization
      - r036_release_1_1_run_2.rst
+   * - top IR rise from release 1.1 run 1 to run 2, traced on run 2's sign-off files
+     - asfe
+     - none, no new run
+     - 
+     - 
+     - 
+     - 
+     - worst VDD drop 5.44 mV (r036) against 3.52 mV (r034): one east-margin rail carries 101.6 uA (a level-5 tree buffer, a leaf buffer and four of its delay cells) through its one two-cut VDD stack, about 42 ohm
+     - 
+     - r037_top_ir_rise.rst
+   * - revision 2 by a metal-only ECO on release 1.1's top (scratch, on r036's routed top)
+     - asfe_eco1
+     - ECO stage to sign-off inputs; sign-off --only frozen, equiv, rtl, structure, crossings, timing
+     - +0.249
+     - 0.000
+     - +0.0044 (lock_history[8])
+     - 0 router markers outside the branch cut-outs (76 between a branch and its own net)
+     - equiv, rtl, structure, crossings and timing pass; frozen passes with the renamed flops excepted; 67 spares used, 139 nets changed, 9 masks changed (Metal1 to Metal5, Via1 to Via4)
+     - no cell added, moved or resized
+     - r038_metal_only_eco_scratch.rst

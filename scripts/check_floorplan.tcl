@@ -2,11 +2,19 @@ source [file join [file dirname [info script]] spares.tcl]
 
 # SPARE CLUSTERS
 # Counts complete clusters per clock against the plan and checks where each one stands. Returns the failures.
-proc check_spares {level} {
+proc check_spares {level {used_file ""}} {
   global spare_plan
   set block [ord::get_db_block]
-  set survey [spare_survey $block $level]
+  if {[catch {spare_survey $block $level $used_file} survey]} {
+    return [list $survey]
+  }
   set failures {}
+  set used {}
+  if {$used_file ne ""} {
+    set used [spare_used_read $used_file]
+    set clusters [lsort -unique [lmap entry [dict values $used] {lindex $entry 1}]]
+    puts "spare cells used by the ECO: [dict size $used] in [llength $clusters] clusters, listed in $used_file"
+  }
 
   # complete clusters per clock
   set planned {}
@@ -132,8 +140,9 @@ proc check_spares {level} {
     if {[regexp {^(adc|det)_[^/]*$} $name] && [[$inst getMaster] isSequential]} {
       lappend registers [spare_centre $inst]
     }
+    # A used spare keeps its cluster's place, whatever name the ECO gave it.
     set module [lindex [split $name /] 0]
-    if {[dict exists $modules $module] && [string first / $name] > 0} {
+    if {[dict exists $modules $module] && [string first / $name] > 0 && ![dict exists $used $name]} {
       lassign [spare_centre $inst] x y
       lassign [dict get $modules $module] sum_x sum_y count
       dict set modules $module [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
@@ -189,7 +198,7 @@ proc check_spares {level} {
 
 # TOP LEVEL
 # With CHECK_LEVEL=asfe the top database is checked and the script ends before the partition checks.
-proc check_top_floorplan {database sources} {
+proc check_top_floorplan {database sources {used_file ""}} {
   set failures {}
   foreach file [list $database $sources] {
     if {![file readable $file]} {
@@ -272,6 +281,10 @@ proc check_top_floorplan {database sources} {
   }
 
   # standard cells stay off the partitions
+  set used {}
+  if {$used_file ne "" && [catch {spare_used_read $used_file} used]} {
+    set used {}
+  }
   set band_area 0.0
   set band_spare_area 0.0
   foreach inst [$block getInsts] {
@@ -299,7 +312,7 @@ proc check_top_floorplan {database sources} {
     }
     if {$y0 >= $band_bottom && $y1 <= $band_top} {
       set band_area [expr {$band_area + ($x1 - $x0) * ($y1 - $y0)}]
-      if {[string match spare_* [$inst getName]]} {
+      if {[string match spare_* [$inst getName]] || [dict exists $used [$inst getName]]} {
         set band_spare_area [expr {$band_spare_area + ($x1 - $x0) * ($y1 - $y0)}]
       }
     }
@@ -421,7 +434,7 @@ proc check_top_floorplan {database sources} {
     }
   }
 
-  lappend failures {*}[check_spares asfe]
+  lappend failures {*}[check_spares asfe $used_file]
 
   foreach failure $failures {
     puts "FAIL: $failure"
@@ -443,7 +456,8 @@ if {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) eq "asfe"} {
   read_lef $views/track_group.lef
   source [file join [file dirname [info script]] ../flow/asfe/settings.tcl]
   check_top_floorplan [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$top_build/6_placed.odb"}] \
-    [expr {[info exists ::env(CHECK_SOURCES)] ? $::env(CHECK_SOURCES) : "signoff/asfe.toml"}]
+    [expr {[info exists ::env(CHECK_SOURCES)] ? $::env(CHECK_SOURCES) : "signoff/asfe.toml"}] \
+    [expr {[info exists ::env(CHECK_USED)] ? $::env(CHECK_USED) : ""}]
 }
 
 if {![info exists ::env(TG)]} {

@@ -85,14 +85,15 @@ placed-netlists:
 	    openroad -no_init -exit -threads 2 > $(CHECKS)/placed/$${level}_write.log 2>&1; \
 	done
 
-# $(1) log folder, $(2) SDC folder, $(3) top and partition netlists, $(4) top and partition SPEF folders
+# $(1) log folder, $(2) SDC folder, $(3) top and partition netlists, $(4) top and partition SPEF folders,
+# $(5) folder of the SPEF copies if not $(CHECKS)/spef
 define flat_timing
 	mkdir -p $(1)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC_DIR=$(2) FLAT_TOP_NETLIST=$(word 1,$(3)) FLAT_PARTITION_NETLIST=$(word 2,$(3)) \
-	      FLAT_TOP_SPEF=$(word 1,$(4)) FLAT_PARTITION_SPEF=$(word 2,$(4)) FLAT_SPEF_COPIES=$(CHECKS)/spef \
+	      FLAT_TOP_SPEF=$(word 1,$(4)) FLAT_PARTITION_SPEF=$(word 2,$(4)) FLAT_SPEF_COPIES=$(or $(5),$(CHECKS)/spef) \
 	      $(CHECK_STA) scripts/flat_timing.tcl > $(1)/$$mode.$$corner.log 2>&1 || status=1; \
 	    grep -E '^(flat_timing|parasitics|reference|mode|'$$mode' |FLAT_TIMING|Error)' $(1)/$$mode.$$corner.log || true; \
 	    grep -q "^FLAT_TIMING PASS $$mode $$corner" $(1)/$$mode.$$corner.log || { echo "flat timing $$mode $$corner: FAIL, see $(1)/$$mode.$$corner.log"; status=1; }; \
@@ -101,13 +102,14 @@ define flat_timing
 	exit $$status
 endef
 
-# $(1) log folder, $(2) top and partition netlists, $(3) top and partition SPEF folders
+# $(1) log folder, $(2) top and partition netlists, $(3) top and partition SPEF folders,
+# $(4) folder of the SPEF copies if not $(CHECKS)/spef
 define clock_skew
 	mkdir -p $(1)
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  SKEW_CORNER=$$corner SKEW_SDC=constraints/asfe/func.sdc SKEW_TOP_NETLIST=$(word 1,$(2)) SKEW_PARTITION_NETLIST=$(word 2,$(2)) \
-	    SKEW_TOP_SPEF=$(word 1,$(3)) SKEW_PARTITION_SPEF=$(word 2,$(3)) SKEW_SPEF_COPIES=$(CHECKS)/spef \
+	    SKEW_TOP_SPEF=$(word 1,$(3)) SKEW_PARTITION_SPEF=$(word 2,$(3)) SKEW_SPEF_COPIES=$(or $(4),$(CHECKS)/spef) \
 	    $(CHECK_STA) scripts/clock_skew.tcl > $(1)/$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clock_skew|CLOCK_SKEW|Error)' $(1)/$$corner.log || true; \
 	  grep -q "^CLOCK_SKEW PASS $$corner" $(1)/$$corner.log || { echo "clock skew $$corner: FAIL, see $(1)/$$corner.log"; status=1; }; \
@@ -278,3 +280,91 @@ check-bad-decap-cells:
 	! cmp -s $(DECAP_NETLIST) $(CHECKS)/bad/decap_cells.spice
 	$(call expect_failure,decap_cells,sg13g2_decap_8: quality .* the cell is not a capacitor,\
 	  python3 scripts/decap_capacitance.py --netlist $(CHECKS)/bad/decap_cells.spice --output $(CHECKS)/bad/decap_cells.tcl)
+
+# REVISION 2 TOP
+# The metal-only ECO on release 1.1's top is checked from its own build and sign-off run, with the
+# released partition. Its logs and SPEF copies stay under ECO1_CHECKS, so that a release run can check
+# both tops side by side.
+ECO1_BUILD ?= build/asfe_eco1
+ECO1_SIGNOFF ?= $(SIGNOFF_RUN)/asfe_eco1
+ECO1_PARTITION_SIGNOFF ?= $(SIGNOFF_RUN)/track_group
+ECO1_VIEWS ?= build/asfe/views
+ECO1_USED ?= $(ECO1_BUILD)/eco_used.csv
+ECO1_CHECKS ?= $(CHECKS)/asfe_eco1
+ECO1_NAME ?= asfe_eco1
+ECO1_ID ?= A5FE0002
+comma := ,
+ECO1_NETLISTS = $(ECO1_SIGNOFF)/layout/final.v $(ECO1_PARTITION_SIGNOFF)/layout/final.v
+ECO1_SPEF = $(ECO1_SIGNOFF)/parasitics $(ECO1_PARTITION_SIGNOFF)/parasitics
+# $(1) list of used cells
+eco1_floorplan = env CHECK_LEVEL=asfe CHECK_DB=$(ECO1_BUILD)/final.odb CHECK_SOURCES=signoff/asfe_eco1.toml \
+  CHECK_USED=$(1) ASFE_VIEWS=$(ECO1_VIEWS) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-final-asfe-eco1 check-bad-floorplan-asfe-eco1 spare-list-asfe-eco1 \
+        check-reset-xcheck-asfe_eco1 check-bad-reset-xcheck-asfe_eco1 check-scan-shift-asfe_eco1 \
+        check-bad-scan-shift-asfe_eco1 check-flat-timing-eco1 check-clock-skew-eco1 check-ir-total-eco1 \
+        check-bench-figures-eco1
+
+# Every spare cell that the ECO wired must be in its list, and every other spare must still be tied.
+check-floorplan-final-asfe-eco1:
+	mkdir -p $(ECO1_CHECKS)/floorplan
+	$(call eco1_floorplan,$(ECO1_USED)) 2>&1 | tee $(ECO1_CHECKS)/floorplan/check_floorplan_final.log
+
+# The bad lists leave out one used cell: the first that keeps its spare name, and the first that the ECO
+# renamed, whose cluster then lacks a role.
+ECO1_UNLISTED = $(shell awk -F, 'NR > 1 && index($$1, $$3 "_") == 1 {print NR, $$1; exit}' $(ECO1_USED) 2>/dev/null)
+ECO1_RENAMED = $(shell awk -F, 'NR > 1 && index($$1, $$3 "_") != 1 {print NR, $$3; exit}' $(ECO1_USED) 2>/dev/null)
+check-bad-floorplan-asfe-eco1:
+	test -s $(ECO1_BUILD)/final.odb
+	test -n "$(ECO1_UNLISTED)" || { echo "$(ECO1_USED) lists no used cell under its spare name"; exit 1; }
+	mkdir -p $(CHECKS)/bad
+	awk 'NR != $(word 1,$(ECO1_UNLISTED))' $(ECO1_USED) > $(CHECKS)/bad/eco1_unlisted.csv
+	rm -f $(CHECKS)/bad/eco1_spares.csv
+	$(call expect_failure,floorplan_asfe_eco1_unlisted,FAIL: $(word 2,$(ECO1_UNLISTED)) is not in the list of used cells,\
+	  $(call eco1_floorplan,$(CHECKS)/bad/eco1_unlisted.csv))
+	$(call expect_failure,spare_list_eco1_unlisted,FAIL: $(word 2,$(ECO1_UNLISTED)) is not in the list of used cells,\
+	  env SPARE_DB=$(ECO1_BUILD)/final.odb SPARE_USED=$(CHECKS)/bad/eco1_unlisted.csv SPARE_CSV=$(CHECKS)/bad/eco1_spares.csv \
+	  openroad -exit -no_init -threads 1 scripts/spare_list.tcl)
+	test ! -e $(CHECKS)/bad/eco1_spares.csv
+ifneq ($(ECO1_RENAMED),)
+	awk 'NR != $(word 1,$(ECO1_RENAMED))' $(ECO1_USED) > $(CHECKS)/bad/eco1_renamed_unlisted.csv
+	$(call expect_failure,floorplan_asfe_eco1_renamed_unlisted,FAIL: $(word 2,$(ECO1_RENAMED)) has no [a-z0-9_]*$(comma) by name or in the used list,\
+	  $(call eco1_floorplan,$(CHECKS)/bad/eco1_renamed_unlisted.csv))
+endif
+
+# The spare list of the ECO top gives each used cell's function in its column used.
+spare-list-asfe-eco1: export SPARE_USED = $(ECO1_USED)
+spare-list-asfe-eco1:
+	$(call spare_list,$(ECO1_BUILD))
+
+check-reset-xcheck-asfe_eco1:
+	RESET_XCHECK_ID=$(ECO1_ID) scripts/reset_xcheck/run.sh asfe $(ECO1_CHECKS)/reset_xcheck $(ECO1_NETLISTS)
+
+# The released top still reads A5FE0001, which the ECO's expectation must reject.
+check-bad-reset-xcheck-asfe_eco1:
+	$(call expect_failure,reset_xcheck_asfe_eco1,ID read 0xa5fe0001$(comma) expected 0x$(shell echo $(ECO1_ID) | tr A-F a-f),\
+	  env RESET_XCHECK_ID=$(ECO1_ID) scripts/reset_xcheck/run.sh asfe $(CHECKS)/bad/reset_xcheck_asfe_eco1 \
+	  $(SIGNOFF_RUN)/asfe/layout/final.v $(ECO1_PARTITION_SIGNOFF)/layout/final.v)
+
+check-scan-shift-asfe_eco1:
+	scripts/scan_shift/run.sh asfe $(ECO1_CHECKS)/scan_shift $(ECO1_NETLISTS)
+
+check-bad-scan-shift-asfe_eco1:
+	mkdir -p $(CHECKS)/bad
+	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(ECO1_SIGNOFF)/layout/final.v > $(CHECKS)/bad/scan_asfe_eco1.v
+	! cmp -s $(ECO1_SIGNOFF)/layout/final.v $(CHECKS)/bad/scan_asfe_eco1.v
+	$(call expect_failure,scan_shift_asfe_eco1,did not deliver its pattern,\
+	  scripts/scan_shift/run.sh asfe $(CHECKS)/bad/scan_shift_asfe_eco1 $(CHECKS)/bad/scan_asfe_eco1.v \
+	  $(ECO1_PARTITION_SIGNOFF)/layout/final.v)
+
+check-flat-timing-eco1:
+	$(call flat_timing,$(ECO1_CHECKS)/flat_timing,constraints/asfe,$(ECO1_NETLISTS),$(ECO1_SPEF),$(ECO1_CHECKS)/spef)
+
+check-clock-skew-eco1:
+	$(call clock_skew,$(ECO1_CHECKS)/clock_skew,$(ECO1_NETLISTS),$(ECO1_SPEF),$(ECO1_CHECKS)/spef)
+
+check-ir-total-eco1:
+	python3 scripts/ir_total.py --partition $(ECO1_PARTITION_SIGNOFF) --top $(ECO1_SIGNOFF) --top-name $(ECO1_NAME)
+
+check-bench-figures-eco1:
+	python3 scripts/bench_figures.py $(ECO1_SIGNOFF)/bench

@@ -185,6 +185,139 @@ check-bad-handoff-views:
 	  HANDOFF_CHECK_CORNERS=slow scripts/handoff/check_views.sh $(CHECKS)/bad/handoff_views_liberty $(HANDOFF_TG) \
 	  $(HANDOFF_PARTITION_SIGNOFF)/layout/final.odb $(HANDOFF_TG)/track_group.lef $(CHECKS)/bad/handoff_liberty)
 
+# REVISION 2 TOP
+# The metal-only ECO on release 1.1's routed top. Its views are written as the released top's, from the
+# ECO's database and sign-off run, on the partition views that release 1.1 was built on.
+HANDOFF_ECO1 := $(HANDOFF)/asfe_eco1
+HANDOFF_ECO1_BUILD ?= build/asfe_eco1
+HANDOFF_ECO1_SIGNOFF ?= $(SIGNOFF_RUN)/asfe_eco1
+HANDOFF_ECO1_RELEASE ?= $(HANDOFF_TOP_BUILD)
+HANDOFF_ECO1_REFERENCE ?= $(HANDOFF_ASFE)
+HANDOFF_ECO1_BUILD_FILES = $(HANDOFF_ECO1_BUILD)/final.gds $(HANDOFF_ECO1_BUILD)/final.odb \
+  $(HANDOFF_ECO1_BUILD)/eco_used.csv $(HANDOFF_ECO1_BUILD)/eco_nets.csv
+HANDOFF_ECO1_SIGNOFF_FILES = $(HANDOFF_ECO1_SIGNOFF)/layout/final.odb $(HANDOFF_ECO1_SIGNOFF)/layout/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(HANDOFF_ECO1_SIGNOFF),$(corner)))
+HANDOFF_ECO1_VIEWS = track_group.lef $(foreach corner,$(HANDOFF_CORNERS),track_group_$(corner).lib)
+
+.PHONY: handoff-asfe-eco1 check-handoff-views-asfe-eco1 check-bad-handoff-views-asfe-eco1 check-bad-mask-compare
+
+handoff-asfe-eco1:
+	@status=0; \
+	$(call handoff_require,ECO build,HANDOFF_ECO1_BUILD,$(HANDOFF_ECO1_BUILD_FILES)) \
+	$(call handoff_require,ECO sign-off run,HANDOFF_ECO1_SIGNOFF,$(HANDOFF_ECO1_SIGNOFF_FILES)) \
+	$(call handoff_require,release 1.1 top build,HANDOFF_ECO1_RELEASE,$(HANDOFF_ECO1_RELEASE)/final.gds \
+	  $(addprefix $(HANDOFF_ECO1_RELEASE)/views/,$(HANDOFF_ECO1_VIEWS))) \
+	$(call handoff_require,partition hand-off,HANDOFF_TG,$(addprefix $(HANDOFF_TG)/,$(HANDOFF_ECO1_VIEWS))) \
+	$(call handoff_require,top constraints,constraints/asfe,$(HANDOFF_ASFE_SDC) $(HANDOFF_TOP_MODEL_SDC)) \
+	exit $$status
+	for file in $(HANDOFF_ECO1_VIEWS); do \
+	  cmp -s $(HANDOFF_ECO1_RELEASE)/views/$$file $(HANDOFF_TG)/$$file || \
+	    { echo "handoff: $(HANDOFF_ECO1_RELEASE) was built on another $$file than $(HANDOFF_TG) holds"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_ECO1)
+	mkdir -p $(HANDOFF_ECO1)/sdc $(HANDOFF_ECO1)/track_group $(HANDOFF_LOGS)
+
+# The masks are compared first, so that a change outside Metal1 to Metal5 and Via1 to Via4 stops the
+# hand-off before any view is written.
+	$(PYTHON_EXE) scripts/mask_compare.py $(HANDOFF_ECO1_RELEASE)/final.gds $(HANDOFF_ECO1_BUILD)/final.gds \
+	  $(HANDOFF_ECO1)/asfe_masks.tsv > $(HANDOFF_LOGS)/asfe_eco1_masks.log 2>&1 || \
+	  { tail -n 30 $(HANDOFF_LOGS)/asfe_eco1_masks.log; exit 1; }
+	sed -n '/^layers compared/,$$p' $(HANDOFF_LOGS)/asfe_eco1_masks.log
+
+	cp $(HANDOFF_ECO1_BUILD)/final.gds $(HANDOFF_ECO1)/asfe.gds
+	cp $(HANDOFF_ECO1_SIGNOFF)/layout/final.v $(HANDOFF_ECO1)/asfe.v
+	cp $(HANDOFF_ASFE_SDC) $(HANDOFF_ECO1)/sdc/
+	cp $(addprefix $(HANDOFF_TG)/,$(HANDOFF_ECO1_VIEWS)) $(HANDOFF_ECO1)/track_group/
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(call handoff_spef,$(HANDOFF_ECO1_SIGNOFF),$(corner)) $(HANDOFF_ECO1)/asfe_$(corner).spef;)
+
+# SPARES AND CHANGES
+	SPARE_DB=$(HANDOFF_ECO1_BUILD)/final.odb SPARE_CSV=$(HANDOFF_ECO1)/asfe_spares.csv \
+	  SPARE_USED=$(HANDOFF_ECO1_BUILD)/eco_used.csv \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/asfe_eco1_spare_list.log scripts/spare_list.tcl > /dev/null || \
+	  { tail -n 30 $(HANDOFF_LOGS)/asfe_eco1_spare_list.log; exit 1; }
+	grep '^spare list' $(HANDOFF_LOGS)/asfe_eco1_spare_list.log
+	python3 scripts/eco_changes.py $(HANDOFF_ECO1_BUILD)/eco_used.csv $(HANDOFF_ECO1_BUILD)/eco_nets.csv \
+	  $(HANDOFF_ECO1)/asfe_spares.csv $(HANDOFF_ECO1)/asfe_eco1_changes.csv
+
+# ABSTRACT AND LIBERTY
+	VIEW=lef VIEW_DB=$(HANDOFF_ECO1_SIGNOFF)/layout/final.odb VIEW_OUT=$(HANDOFF_ECO1)/asfe.lef \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/asfe_eco1_lef.log $(TG_FLOW)/views.tcl > /dev/null || \
+	  { tail -n 30 $(HANDOFF_LOGS)/asfe_eco1_lef.log; exit 1; }
+	$(ANTENNA_LEF_CHECK) $(HANDOFF_LOGS)/asfe_eco1_antenna $(HANDOFF_ECO1)/asfe.lef $(HANDOFF_ECO1_SIGNOFF)/layout/final.odb
+	HANDOFF_LEF=$(HANDOFF_ECO1)/asfe.lef HANDOFF_DB=$(HANDOFF_ECO1_SIGNOFF)/layout/final.odb \
+	  HANDOFF_BUILD_DB=$(HANDOFF_ECO1_BUILD)/final.odb HANDOFF_CLOSED_LAYERS="$(HANDOFF_CLOSED_LAYERS)" \
+	  HANDOFF_OWN_LAYERS="TopMetal2 TopVia2" \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/asfe_eco1_layout.log scripts/handoff/layout_check.tcl > /dev/null || \
+	  { tail -n 30 $(HANDOFF_LOGS)/asfe_eco1_layout.log; exit 1; }
+	sed -n '/^item /,$$p' $(HANDOFF_LOGS)/asfe_eco1_layout.log
+	status=0; pids=""; \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  HANDOFF_CORNER=$(corner) HANDOFF_OUT=$(HANDOFF_ECO1)/asfe_$(corner).lib HANDOFF_DB=$(HANDOFF_ECO1_SIGNOFF)/layout/final.odb \
+	    HANDOFF_SPEF=$(call handoff_spef,$(HANDOFF_ECO1_SIGNOFF),$(corner)) HANDOFF_SDC=$(HANDOFF_TOP_MODEL_SDC) \
+	    HANDOFF_PARTITION_LIB=$(HANDOFF_ECO1)/track_group/track_group_$(corner).lib \
+	    $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/asfe_eco1_$(corner).log scripts/handoff/top_view.tcl > /dev/null & \
+	  pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  grep -q "^library (asfe_$$corner)" $(HANDOFF_ECO1)/asfe_$$corner.lib 2>/dev/null || \
+	    { tail -n 20 $(HANDOFF_LOGS)/asfe_eco1_$$corner.log; echo "handoff: no $$corner view of the ECO top"; status=1; }; \
+	done; \
+	exit $$status
+	$(call handoff_manifest,$(HANDOFF_ECO1))
+
+# READBACK OF THE ECO TOP'S VIEWS
+# Against the released top's views: the same abstract apart from antenna areas, the same pins and arcs,
+# and antenna areas and pin capacitance changed only on ports whose nets the change list names.
+check-handoff-views-asfe-eco1:
+	python3 scripts/handoff_eco_views.py $(HANDOFF_ECO1_REFERENCE) $(HANDOFF_ECO1)
+
+# One copy of the ECO's abstract has det_valid[0] moved 2 um north, one copy of its slow Liberty has
+# the clock-to-output arc of ahb_hreadyout on tck, and one copy of its spare list marks a cell as used
+# that the change list does not name.
+check-bad-handoff-views-asfe-eco1:
+	mkdir -p $(CHECKS)/bad/handoff_eco1_liberty
+	awk -F, 'NR > 1 && $$7 == "" && !done {print $$0 "stray_use"; done = 1; next} {print}' \
+	  $(HANDOFF_ECO1)/asfe_spares.csv > $(CHECKS)/bad/asfe_eco1_spares.csv
+	! cmp -s $(HANDOFF_ECO1)/asfe_spares.csv $(CHECKS)/bad/asfe_eco1_spares.csv
+	$(call expect_failure,handoff_eco1_changes,is marked in the spare list but not in the ECO,\
+	  python3 scripts/eco_changes.py $(HANDOFF_ECO1_BUILD)/eco_used.csv $(HANDOFF_ECO1_BUILD)/eco_nets.csv \
+	  $(CHECKS)/bad/asfe_eco1_spares.csv $(CHECKS)/bad/asfe_eco1_changes.csv)
+	awk '/^  PIN det_valid\[0\]$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 2; $$5 += 2; pin = 0} {print}' \
+	  $(HANDOFF_ECO1)/asfe.lef > $(CHECKS)/bad/asfe_eco1.lef
+	awk '/pin\("ahb_hreadyout"\)/ {pin = 1} pin && /related_pin/ {sub(/"clk_fab"/, "\"tck\""); pin = 0} {print}' \
+	  $(HANDOFF_ECO1)/asfe_slow.lib > $(CHECKS)/bad/handoff_eco1_liberty/asfe_slow.lib
+	! cmp -s $(HANDOFF_ECO1)/asfe.lef $(CHECKS)/bad/asfe_eco1.lef
+	! cmp -s $(HANDOFF_ECO1)/asfe_slow.lib $(CHECKS)/bad/handoff_eco1_liberty/asfe_slow.lib
+	$(call expect_failure,handoff_eco1_views_lef,FAIL: abstract differs,\
+	  python3 scripts/handoff_eco_views.py $(HANDOFF_ECO1_REFERENCE) $(HANDOFF_ECO1) --corners slow \
+	  --lef $(CHECKS)/bad/asfe_eco1.lef)
+	$(call expect_failure,handoff_eco1_views_liberty,FAIL: ahb_hreadyout at slow: direction or arcs differ,\
+	  python3 scripts/handoff_eco_views.py $(HANDOFF_ECO1_REFERENCE) $(HANDOFF_ECO1) --corners slow \
+	  --liberty $(CHECKS)/bad/handoff_eco1_liberty)
+
+# MASK COMPARISON
+# Stand-ins drawn on release 1.1's top stream: a Metal3 wire with a Via2 must pass, a TopMetal1
+# rectangle and an Activ square in sg13g2_inv_2 must fail, and so must a stream cut short.
+MASK_COMPARE_OUT ?= $(CHECKS)/mask_compare
+check-bad-mask-compare:
+	mkdir -p $(MASK_COMPARE_OUT)
+	for kind in metal topmetal activ; do \
+	  $(PYTHON_EXE) scripts/mask_compare_standin.py $(HANDOFF_ECO1_RELEASE)/final.gds $(MASK_COMPARE_OUT)/$$kind.gds $$kind || exit 1; \
+	done
+	head -c 20000000 $(HANDOFF_ECO1_RELEASE)/final.gds > $(MASK_COMPARE_OUT)/truncated.gds
+	$(PYTHON_EXE) scripts/mask_compare.py $(HANDOFF_ECO1_RELEASE)/final.gds $(MASK_COMPARE_OUT)/metal.gds \
+	  $(MASK_COMPARE_OUT)/metal_masks.tsv > $(MASK_COMPARE_OUT)/metal.log 2>&1 || { cat $(MASK_COMPARE_OUT)/metal.log; exit 1; }
+	sed -n '/^layers compared/,$$p' $(MASK_COMPARE_OUT)/metal.log
+	test "$$(cut -f1 $(MASK_COMPARE_OUT)/metal_masks.tsv | tail -n +2 | tr '\n' ' ')" = \
+	  "Metal2.drawing Via2.drawing Metal3.drawing " || { echo "mask_compare: the Metal3 stand-in changed other layers"; exit 1; }
+	$(call expect_failure,mask_compare_topmetal,FAIL: TopMetal1.drawing 126/0 differs,\
+	  $(PYTHON_EXE) scripts/mask_compare.py $(HANDOFF_ECO1_RELEASE)/final.gds $(MASK_COMPARE_OUT)/topmetal.gds $(MASK_COMPARE_OUT)/topmetal_masks.tsv)
+	$(call expect_failure,mask_compare_activ,FAIL: Activ.drawing 1/0 differs,\
+	  $(PYTHON_EXE) scripts/mask_compare.py $(HANDOFF_ECO1_RELEASE)/final.gds $(MASK_COMPARE_OUT)/activ.gds $(MASK_COMPARE_OUT)/activ_masks.tsv)
+	$(call expect_failure,mask_compare_truncated,FAIL: cannot read,\
+	  $(PYTHON_EXE) scripts/mask_compare.py $(HANDOFF_ECO1_RELEASE)/final.gds $(MASK_COMPARE_OUT)/truncated.gds $(MASK_COMPARE_OUT)/truncated_masks.tsv)
+
 # IR MAPS
 # One picture per level and rail from the sign-off runs' drop per cell terminal, for doc/images.
 # IR_MAP_LABEL names the run that made them and goes into each title.

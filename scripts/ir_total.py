@@ -13,6 +13,7 @@ TOTAL_LIMIT_PCT = 2.0
 parser = argparse.ArgumentParser(description="Static IR drop per rail over both levels, from the sign-off runs.")
 parser.add_argument("--partition", default="build/signoff_run/track_group", help="sign-off output folder of track_group")
 parser.add_argument("--top", default="build/signoff_run/asfe", help="sign-off output folder of asfe")
+parser.add_argument("--top-name", default="asfe", help="name of the top's sign-off run, asfe_eco1 for revision 2")
 parser.add_argument("--partition-share", type=float, default=0.4, help="partition share of the budget at the virus power, in %%")
 parser.add_argument("--top-share", type=float, default=1.2, help="top share of the budget at the virus power, in %%")
 parser.add_argument("--supply", type=float, default=1.2, help="supply of the power corner, in V")
@@ -105,7 +106,7 @@ def read_level(folder, name):
 
 
 partition_file, partition = read_level(arguments.partition, "track_group")
-top_file, top = read_level(arguments.top, "asfe")
+top_file, top = read_level(arguments.top, arguments.top_name)
 print(f"ir_total: partition {partition_file}")
 print(f"ir_total: top       {top_file}")
 

@@ -3,6 +3,21 @@ source [file join [file dirname [info script]] backend.tcl]
 load_routed_stage 11_eco.odb
 set_routing_resources
 
+# GLOBAL ROUTE OVERFLOW
+# The router writes its congestion file only when it finds congestion, so an absent file says nothing
+# here. The figure is taken from the global-route stage's summary, and a missing summary or overflow
+# line stops the stage rather than reading as no overflow.
+set route_summary $build_dir/9_global_route_summary.txt
+if {[catch {open $route_summary} channel]} {
+  error "cannot read the global-route overflow: $channel"
+}
+set overflow_lines [lsearch -all -inline -regexp [split [read $channel] \n] {^overflow\s}]
+close $channel
+if {[llength $overflow_lines] != 1 ||
+    ![regexp {^overflow\s+(\d+|partitions \d+ elsewhere \d+)$} [lindex $overflow_lines 0] -> route_overflow]} {
+  error "$route_summary: expected one overflow line with its count, found [llength $overflow_lines]: $overflow_lines"
+}
+
 # FILL
 # Plain fill in the sites that the decap of the global-route stage left. Decap placed after routing
 # breaks Metal1 spacing (M1.b) in this kit.
@@ -39,4 +54,4 @@ sta::redirect_file_begin $build_dir/final_skew.txt
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 sta::redirect_file_end
-stage_report final "0 at global route"
+stage_report final "$route_overflow at global route"

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module asfe_reset_tb;
+module asfe_reset_tb #(
+  parameter logic [31:0] EXPECTED_ID = 32'hA5FE0001
+);
 
   // CLOCKS
   logic clk_smp = 1'b0;
@@ -158,7 +160,8 @@ module asfe_reset_tb;
     for (int wait_state = 0; wait_state < 32 && ahb_hreadyout !== 1'b1; wait_state++) begin
       @(posedge clk_fab);
     end
-    expect_value("ID read", ahb_hrdata === 32'hA5FE0001 && ahb_hresp === 1'b0);
+    expect_value($sformatf("ID read 0x%h, expected 0x%h", ahb_hrdata, EXPECTED_ID),
+                 ahb_hrdata === EXPECTED_ID && ahb_hresp === 1'b0);
   endtask
 
   task automatic shift_idcode;

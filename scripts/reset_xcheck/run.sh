@@ -21,11 +21,20 @@ for file in "$bench" "$@" "${models[@]}"; do
 done
 echo "reset_xcheck $level: netlists $*"
 
+# The top's ID register reads A5FE0001 unless RESET_XCHECK_ID gives a revision's own value in hex.
+id_parameter=()
+if [ -n "${RESET_XCHECK_ID:-}" ]; then
+  [ "$level" = asfe ] || fail "RESET_XCHECK_ID applies to the top only"
+  [[ $RESET_XCHECK_ID =~ ^[0-9A-Fa-f]{8}$ ]] || fail "RESET_XCHECK_ID $RESET_XCHECK_ID is not eight hex digits"
+  id_parameter=("-P${level}_reset_tb.EXPECTED_ID=32'h$RESET_XCHECK_ID")
+  echo "reset_xcheck $level: expected ID $RESET_XCHECK_ID"
+fi
+
 # COMPILE
 # FUNCTIONAL selects the SRAM's behavioural model. Icarus ignores the cells' specify blocks, which hold only zero delays.
 mkdir -p "$out"
 rm -f "$out/sim" "$out/compile.log" "$out/sim.log"
-timeout 600 iverilog -g2012 -DFUNCTIONAL -o "$out/sim" -s "${level}_reset_tb" "$bench" "$@" "${models[@]}" \
+timeout 600 iverilog -g2012 -DFUNCTIONAL "${id_parameter[@]}" -o "$out/sim" -s "${level}_reset_tb" "$bench" "$@" "${models[@]}" \
   >"$out/compile.log" 2>&1
 status=$?
 grep -v 'sorry: ifnone with an edge-sensitive path' "$out/compile.log"

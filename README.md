@@ -10,6 +10,20 @@ Layouts of release 1.1 (runs/r036): spare clusters in blue, decap in orange.
 
 The RTL was frozen at commit 0359abe, and the partition's timing rewrites after freeze (commits 22c86ba and d4f2fe0) are proven equal to the frozen RTL. Release 1.1's RTL is release 1.0's, held by the lock.
 
+## Releases
+
+| release | commit | content | record |
+|---|---|---|---|
+| 1.0 | 3fb9a49 | the block, signed off at both levels | runs/r029 |
+| 1.1 | 43922f2 | spare cells, decap, pin antenna areas; function unchanged | runs/r036 |
+| 1.2 | not yet released | revision 2 by a metal-only ECO on 1.1's spares: EST_STATUS bit 21 lock_lost, ID 0xA5FE0002 | scratch run runs/r038 |
+
+## Release 1.2 (in progress)
+
+Release 1.2 is revision 2 of the top, made as a metal-only ECO on release 1.1's routed top with every base layer and TopVia1 to TopMetal2 held; the partition stays release 1.1's. The released RTL, flow and scripts are unchanged, so make still rebuilds release 1.1. Revision 2's RTL, reference model and bench are the patches in eco/eco1, which `make eco1-source` applies to a copy in build/eco1, and `make eco1-final` runs the ECO stage (doc/integration.rst, Revision 2). Its sign-off configuration is signoff/asfe_eco1.toml, with a [frozen] table on release 1.1's routed top.
+
+The scratch run on release run r036's top (runs/r038) uses 67 spare cells in 12 clusters and changes 139 nets, of which the 45 existing nets that gain pins keep every start shape. Equivalence to the patched RTL, structure, crossings and timing pass (setup +0.249 ns, hold +0.0044 ns), the frozen items pass with the renamed flops excepted, and only Metal1 to Metal5 and Via1 to Via4 differ from release 1.1's stream. The release run of 1.2 has not been made, so release 1.2 is not signed off.
+
 ## Release 1.1
 
 Release 1.1 adds what a chip team expects before tape-out:
@@ -51,7 +65,7 @@ Figures come from the run named beside them; runs are recorded in runs/, each wi
 
 ## Status
 
-The design is signed off at commit 43922f2, release 1.1: runs/r036 gives SIGNOFF PASS at track_group and at asfe from one `make signoff` under the release bars, and every own check passes. Release 1.0, commit 3fb9a49 (runs/r029), stays signed off as it was. signoff/pending is empty.
+The design is signed off at commit 43922f2, release 1.1: runs/r036 gives SIGNOFF PASS at track_group and at asfe from one `make signoff` under the release bars, and every own check passes. Release 1.0, commit 3fb9a49 (runs/r029), stays signed off as it was. signoff/pending holds only the two 'tool:' rows of the revision-2 level asfe_eco1, which is not yet released. The final stage summary now prints the overflow that the first global route measured (1 gcell over the partitions at the top in r036) instead of a fixed 0.
 
 Closed:
 - Specification (doc/plan.rst), interface (doc/interface.rst), review table with the hardening findings H1 to H5 (doc/design_review.rst) and integration notes (doc/integration.rst).
@@ -65,8 +79,9 @@ Closed:
 Open weaknesses, none of them a missed limit (runs/r036 unless named):
 - The partition's fast-corner hold is +0.0004 ns (+0.002 ns flat) on u_bist/hold into the capture buffer's A_MEN, in every mode: positive, but thin.
 - The top's first global route overflows in one gcell that straddles u_group1's south-west corner (x = 57.6 to 64.8 um, y = 1922.4 to 1929.6 um, request_wdata[16] and net2480), so release 1.1's aim of no global-route overflow over a partition is not met there; the router's own per-layer congestion report reads 0 overflow, the repair round's global route reports none, and the detailed route ends with 0 markers.
-- The flow's final stage summary (final_summary.txt) prints "overflow 0 at global route" as a fixed text, not as a reading; the first global route's figure is in 9_global_route_summary.txt.
-- The top's drop rose from 0.293% (runs/r034) to 0.454% on VDD, at a register-tree clock buffer in the east margin at mid-height; it is within the top's 1.2% share, and why this build puts more current there was not traced.
+- The top's drop rose from 0.293% (runs/r034) to 0.454% on VDD, at a register-tree clock buffer in the east margin at mid-height; it is within the top's 1.2% share. runs/r037 traces it to one margin rail that carries 101.6 uA through its single two-cut VDD stack; why the tree builder puts two level-5 buffers in that margin was not traced.
+- Release 1.2 (revision 2) has had a scratch run only (runs/r038): its release run, with routing, DRC, LVS, power, IR and the own checks on the ECO top, has not been made. Its hold of +0.0044 ns on lock_history[8] is thin, signoff counts the 17 renamed spare flops as cells added and removed (two 'tool:' rows in signoff/pending), and its layout picture does not yet mark the used cells and the ECO nets.
+- make ci took 38 to 40 minutes with the revision-2 function run beside the others, close to its 40-minute bar.
 - Metal4 closed over the gain-schedule SRAM cleared the marker knot on this build, but on two other placements it left 2 and 6 markers on TopMetal1 and Metal4 over the SRAM's pin edge (runs/r035, trials k1 and k2), so the route over the SRAM depends on the placement.
 - The long Metal2 run into a margin repeater (runs/r026, asfe_r2: ratio 341.86 against 200 before the ECO) is taken by the antenna rounds, not removed at its cause; a larger repeater raised the global route's overflow from 3 to 81 gcells (runs/r027).
 - The diodes at the partition edges are still needed: with them disconnected, 32 nets into the partitions break the antenna ratio (`make probe-edge-diodes`, runs/r036).
