@@ -10,7 +10,7 @@ Outline
 
 The die is 1574.40 x 3436.02 um (5.41 mm2). The core runs from y = 3.78 to 3432.24 um in 907 rows of 3.78 um on a 0.48 um site, so one spare row lies along the north and south edges (runs/r013, floorplan log of build v4). The floorplan script derives the die from the partition abstract, whose outline of 1454.40 x 733.32 um is frozen, with 60 um margins on the west and east, channels of at most 40 um and a band of 420 um rounded to whole rows. Coordinates in these notes are in um from the die's south-west corner, with the block in R0.
 
-.. list-table:: Floorplan, north to south (runs/r013, build v4)
+.. list-table:: Floorplan, north to south (runs/r013, build v4; the gain-schedule SRAM as the floorplan script places it in release 1.2, runs/r042)
    :header-rows: 1
 
    * - region
@@ -39,10 +39,10 @@ The die is 1574.40 x 3436.02 um (5.41 mm2). The core runs from y = 3.78 to 3432.
      - 1508.22 to 1927.80
      - 419.58 um, top logic
    * - gain-schedule SRAM
-     - R0
+     - MX
      - 578.88 to 995.52
      - 1666.98 to 1785.76
-     - RM_IHPSG13_1P_256x32_c2_bm_bist, in the band, mirrored (MX), pins facing north
+     - RM_IHPSG13_1P_256x32_c2_bm_bist, in the band, pins facing north
    * - u_group2
      - MX
      - 60.00 to 1514.40
@@ -247,30 +247,23 @@ Below TopMetal2, the partitions' TopMetal1 stripes (8.20 um wide, 39.36 um pitch
 
 The supply terminals in the database are the ends of these shapes at the die edge: the TopMetal2 straps at the west and east edges, the margin TopMetal1 stripes at the north and south edges (VDD at x = 34.58 and 1530.26 um, VSS at x = 14.90, 54.26, 1510.58 and 1549.94 um, each 8.20 um wide), and the Metal1 rail ends at the west and east edges.
 
-.. list-table:: Power and static IR drop
+.. list-table:: Power and static IR drop, release 1.2 (runs/r042, sign-off runs of release run 3)
    :header-rows: 1
 
    * - figure
      - value
-     - run
-   * - power on the virus workload, whole block
-     - 217.7 mW
-     - runs/r024
+   * - power on the virus workload, typical corner, whole block
+     - 209.9 mW
    * - supply current, derived at 1.2 V
-     - about 181 mA per rail
-     - runs/r024
+     - about 175 mA per rail
    * - power of one partition on the virus workload
-     - 46.8 mW
-     - runs/r024
-   * - static IR drop at the top, six taps per rail
-     - 0.126% (VDD), 0.118% (VSS)
-     - runs/r024
-   * - static IR drop in the partition
-     - 0.098% (VDD), 0.114% (VSS)
-     - runs/r024
-   * - static IR drop summed over both levels, x 1.25
-     - 0.280% (VDD), 0.290% (VSS), against 2%
-     - runs/r024
+     - 44.6 mW
+   * - static IR drop at the top on the virus workload, six taps per rail
+     - 0.576% (VDD), 0.286% (VSS)
+   * - static IR drop in the partition on the virus workload
+     - 0.106% (VDD), 0.109% (VSS)
+   * - static IR drop summed over both levels at 1.25 x virus power (sum at the virus power)
+     - 0.852% (VDD), 0.494% (VSS), against 2% per rail (0.682% and 0.395%)
 
 Clocks
 ------
@@ -710,10 +703,8 @@ The design is signed off at commit 820495b, release 1.2: `make signoff` from a c
      - 129.0 ps in the partition and 76.8 ps at the top against 150 ps; 0.255 ns against 0.5 ns
    * - flat clk_smp skew
      - 0.535 ns at the slow corner, 0.356 ns typical, 0.283 ns fast, against 0.7 ns
-   * - static IR drop on the virus, summed over both levels at 1.25 x power
-     - 0.682% (VDD) and 0.395% (VSS) against 2% (partition 0.106% and 0.109%, top 0.576% and 0.286%)
-   * - power on the virus, typical
-     - 44.6 mW a partition, 209.9 mW for the block
+   * - static IR drop on the virus, summed over both levels at 1.25 x power; power on the virus
+     - passes against 2% per rail; the figures are in section Supplies, table Power and static IR drop
    * - floorplan checks
      - pass: partition utilization 55.9% against 53% +- 3%; the two clk_fab spare clusters 20.5 um from the AHB-Lite slave's logic against 100 um
    * - scan shift of all eleven chains, four-state reset, reset skew, BIST on the final netlists from both starts
@@ -723,7 +714,7 @@ The design is signed off at commit 820495b, release 1.2: `make signoff` from a c
    * - record of the main figures
      - passes at both levels (15 of 15, 16 of 16)
 
-Against release 1.1 the integrator sees a new layout at both levels with the same pins, outline, supply straps and stripes, and clock plan. The gain-schedule SRAM inside the band is mirrored, the AHB-Lite slave's logic sits in the band, the partition's clock leaves are smaller buffers, the top's clk_fab and tck leaves that lie far from their tree buffers have a buffer of their own among their registers (runs/r039), and the virus power is 209.9 mW against 221.3 mW.
+Against release 1.1 the integrator sees a new layout at both levels with the same pins, outline, supply straps and stripes, and clock plan. The gain-schedule SRAM inside the band is mirrored, the AHB-Lite slave's logic sits in the band, the partition's clock leaves are smaller buffers, the top's clk_fab and tck leaves that lie far from their tree buffers have a buffer of their own among their registers (runs/r039), and the virus power is lower than release 1.1's 221.3 mW (section Supplies).
 
 Against release 1.0 the integrator sees these changes: the top's clock reaches its registers about 0.05 ns later at the slow corner (section Clocks), with the port budgets counting from that arrival; the partition's abstract and the block's abstract carry pin antenna areas; the block holds decap and spare clusters; the power on the virus is 221.3 mW against 217.8 mW. The pins, the outline and the supply straps and stripes are unchanged; the top's via stacks from the cell rails to the stripes are two cuts per via layer (runs/r033). As in release 1.0, the top's clock is balanced a second time on the extracted route at the start of its ECO stage (runs/r027), and the partitions' clock pins are now delayed in whole or about half steps so that the partitions lie within 0.025 ns of each other on the flow's extraction (runs/r033).
 

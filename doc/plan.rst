@@ -324,7 +324,7 @@ The partition is sized from its synthesized netlist. Once the synthesis buffers 
 
 At 53% the core needs 1,048,168 um2. With a 2:1 aspect ratio, the height rounded up to whole rows of 3.78 um and the width to ten sites of 0.48 um, the core is 1444.80 x 725.76 um (192 rows). The die adds ten sites on the west and east and one row on the north and south, so the partition is 1454.40 x 733.32 um. This is 15% more than the first estimate of 1350 x 675 um because the synthesized cells are larger than estimated. The outline is frozen at this size because the top is built around it.
 
-The phase-independent search metric of revision 2 added 722 synthesized cells and 11,360 um2, and the routed partition came to 56.5% (runs/r040), outside the floorplan check's 53 +- 3%. These measures keep it inside without touching the function or the outline:
+These measures keep the partition within the floorplan check's 53 +- 3% without touching the function or the outline:
 
 - The capture buffers' tied inputs (the write masks A_BM and A_BIST_BM, in pairs 1.4 um apart, and A_DLY) share a tie cell in groups of up to eight pins within 15 um, where repair_tie_fanout gives every pin its own: 34 tie cells for 130 pins.
 - The clock tree's leaves are sg13g2_buf_4 (14.5 um2) rather than sg13g2_buf_8 (23.6 um2), and the tree builder adds no dummy loads.
@@ -431,15 +431,13 @@ The chip grid feeds each rail at x = W/6, W/2 and 5W/6 on the north and south ed
 Grid against the sign-off drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off runs under the power virus (runs/r024_power_virus_and_ir.rst, from release run 1; release run 2 in runs/r026 gives the same figures within 0.003 percentage points) measure how much of each share the grid uses.
+The sign-off runs of release 1.2 under the power virus (runs/r042; the figures per level stand in the integration notes, section Supplies, table Power and static IR drop) measure how much of each share the grid uses. The cell names and places below are read from that run's IR pictures (doc/images/ir_*_r042.png).
 
-- Partition: 1.18 mV (VDD) and 1.36 mV (VSS) at 46.8 mW, 0.098% and 0.114% of 1.2 V against its 0.4%, a quarter of the share. The estimate above (0.45 mV in rails and stacks) was a third of that; the rest is the drop along the TopMetal1 stripes from the partition's edges to its middle and the current of the capture buffers' pin buffers, which is where the worst VSS cell sits. The stripes' pitch, set by the top's signal tracks, leaves the margin: the share would allow about four times the drop.
-- Top: 1.51 mV (VDD) and 1.42 mV (VSS) at 217.7 mW with the six taps per rail, 0.126% and 0.118% against 1.2%, a tenth of the share. The worst cells are margin clock buffers near the middle of the die's height, farthest along the stripes from the north and south straps. The margin is in the 328 um of TopMetal1 per rail across the die and the 10 um TopMetal2 straps every 100 um; the current crosses 1.65 mm from each edge to the middle in the stripes, as the architecture expected.
-- Both levels summed and scaled by 1.25: 0.280% (VDD) and 0.290% (VSS) against 2% per rail.
-- With the top's stacks at two cuts per via layer (release 1.1, first release run, runs/r034): top 3.52 mV, 0.293% (VDD) and 0.237% (VSS) at 219.6 mW, a quarter of its share, with register clock buffers as the worst cells; summed and scaled, 0.516% and 0.436%.
-- Release 1.1 (runs/r036, the same grid): top 5.44 mV, 0.454% (VDD) and 0.264% (VSS) at 221.3 mW, 38% of its share, the worst cell a register-tree clock buffer in the east margin at the die's mid-height; partition 0.128% and 0.113%; summed and scaled, 0.726% and 0.471%.
+- Partition: 1.27 mV (VDD) and 1.31 mV (VSS) at 44.6 mW, 0.106% and 0.109% of 1.2 V against its 0.4%, about a quarter of the share. The estimate above (0.45 mV in rails and stacks) is about a third of that; the rest is the drop along the TopMetal1 stripes from the partition's edges to its middle and the current of the capture buffers' pin buffers, in the row beside the capture buffers' halo where the worst VSS cell sits (capture_pin_buffer_5 at (520, 586) um). The worst VDD point is at the west edge beside lane 1 (a decap cell at (64, 447) um). The stripes' pitch, set by the top's signal tracks, leaves the margin: the share would allow about four times the drop.
+- Top: 6.91 mV (VDD) and 3.43 mV (VSS) at 209.9 mW with the six taps per rail, 0.576% and 0.286% against 1.2%, about half the share on VDD. Both worst cells stand in the east margin at the band's north-east corner: u_rate_estimator/clock_delay_leaf_6413200 at (1568, 1927) um on VDD and the clk_smp register-tree buffer clkbuf_5_28_1_clk_smp_regs at (1568, 1931) um on VSS. On the VDD picture most of the band lies in the three lowest of its ten steps (below 2.1 mV), so the figure is set by that corner rather than by the current crossing the stripes. The corner's cells take their supply from margin rails joined to the stripes through two-cut stacks; in release 1.1 a worst cell of this kind was traced to one east-margin rail carrying 101.6 uA through its single stack (runs/r037). The corner of release 1.2 has not been traced.
+- Both levels summed and scaled by 1.25: 0.852% (VDD) and 0.494% (VSS) against 2% per rail.
 
-The grid was sized for the signal tracks, not for the drop, and the drop confirms that this is safe: the summed, scaled drop used about a seventh of the 2% in release 1.0 and about a third of it (0.726% on VDD) in release 1.1, whose two-cut stacks carry the top's current from the rails to the stripes (runs/r036). A smaller stripe share would give the top more TopMetal1 tracks over the partitions, which the routing of u_group0's nets across u_group1 could use.
+The grid was sized for the signal tracks, not for the drop, and the drop shows that this is safe: the summed, scaled drop uses about 43% of the 2% on VDD. A smaller stripe share would give the top more TopMetal1 tracks over the partitions, which the routing of u_group0's nets across u_group1 could use.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ asfe is the 16-track variable-speed asynchronous sampling front end of a tape ch
 
 Layouts of release 1.2 from its release run 3 (runs/r042, commit 820495b): spare clusters in blue, decap in orange.
 
-**Release 1.2** is commit 820495b. `make signoff` ran whole from a clean checkout of that commit (release run 3, runs/r042_area_slave_sram_and_release_run_3.rst, 1 hour 48 minutes) and gives **SIGNOFF PASS** at track_group (30 checks) and at asfe (31 checks) under the release bars, with every own check passing. Its design, revision 2 of the block, is signed off at that commit. Release runs 1 and 2 of 1.2 (runs/r040, runs/r041) had failed the floorplan checks; the partition's area measures and the top's floorplan changes below mended them.
+**Release 1.2** is commit 820495b. `make signoff` ran whole from a clean checkout of that commit (release run 3, runs/r042_area_slave_sram_and_release_run_3.rst, 1 hour 48 minutes) and gives **SIGNOFF PASS** at track_group (30 checks) and at asfe (31 checks) under the release bars, with every own check passing. Its design, revision 2 of the block, is signed off at that commit.
 
 **Release 1.1** is commit 43922f2. `make signoff`, the release command, ran whole from a clean checkout of that commit (runs/r036_release_1_1_run_2.rst, 2 hours 59 minutes) and gives **SIGNOFF PASS** at track_group (30 checks) and at asfe (31 checks) under the release bars, with every own check passing. Its design is signed off at that commit. **Release 1.0** is commit 3fb9a49 (runs/r029_release_run_4.rst), signed off the same way; release 1.1 adds the tape-out hardening below to it and changes nothing in function.
 
@@ -25,8 +25,8 @@ The RTL was frozen at commit 0359abe, and the partition's timing rewrites after 
 
 Release 1.2 is revision 2 of the block, laid out anew at both levels from one RTL. Revision 2's change (EST_STATUS bit 21 lock_lost, ID 0xA5FE0002) is in rtl/, model/ and tb/, together with these repairs:
 
-- Rate estimator: a seed starts with the grant of entry b and always takes entry b1 of the same word next, and a newer word waits from that grant until the seed is applied. A word that followed another by 6 to 12 cycles could be seeded from the old word's entry, and words 4 cycles apart or closer held the spacing still.
-- Preamble search: the metric is c*c + q*q of the upper 12 bits of C and Q, which does not depend on the preamble's sampling phase, and sts_search_metric is its bits 23:12. With the sum of magnitudes the reported hypothesis moved with the phase by up to two hypotheses.
+- Rate estimator: a seed starts with the grant of entry b and always takes entry b1 of the same word next, and a newer word waits from that grant until the seed is applied.
+- Preamble search: the metric is c*c + q*q of the upper 12 bits of C and Q, which does not depend on the preamble's sampling phase, and sts_search_metric is its bits 23:12.
 - AHB-Lite slave: the sample-reset flag reaches the fabric logic only through its two clk_fab stages, the request is withdrawn on every way out of the wait, the held address, write flag and write data and the sample side's response keep their values through the other domain's reset, and a BIST_CTRL write while the sample domain is in reset is answered with ERROR.
 - Top clock tree: a clk_fab or tck leaf whose driver lies more than 200 um from its registers gets a buffer among them in the ECO stage, since the tree's buffers over a partition are legalized into a channel on the far side of it (runs/r039).
 
@@ -45,8 +45,6 @@ Release 1.1 adds what a chip team expects before tape-out:
 - The bench's BIST run first runs BIST with one SRAM cell stuck (runs/r031).
 - Builds repeat: two builds of one commit give the same layouts at both levels, since optimize_mirroring, whose result followed memory addresses, is left out of every stage (runs/r035).
 
-The way there, each run recorded in runs/ with its commit: a scratch run of the hardening (runs/r032), a top rebuilt with two-cut grid via stacks and the partitions' clock plan (runs/r033), release run 1 of 1.1 (runs/r034, commit 7d90a30: partition PASS, top FAIL in routing, DRC and LVS over the gain-schedule SRAM's pin edge, builds found not to repeat), scratch builds for repeatable builds and the route over the SRAM (runs/r035: Metal4 closed over the SRAM), and release run 2 of 1.1 (runs/r036, commit 43922f2), which released it.
-
 ## Targets and results
 
 Figures come from the run named beside them; runs are recorded in runs/, each with its commit. r042 (runs/r042_area_slave_sram_and_release_run_3.rst) is `make signoff` from a clean checkout of commit 820495b, release 1.2. Release 1.1's figures (runs/r036, commit 43922f2) stand in the last column where they differ.
@@ -60,7 +58,7 @@ Figures come from the run named beside them; runs are recorded in runs/, each wi
 | channels between partitions | at most 40 um | 37.80 um | the same |
 | sample-clock skew | 0.7 ns across both levels | flat over 10,053 register and SRAM clock pins: 0.535 ns slow, 0.356 ns typical, 0.283 ns fast | 0.566, 0.374 and 0.291 ns |
 | clock-pin slew | 150 ps at the typical corner | partition 129.0 ps, top 76.8 ps | 109.6 and 78.9 ps |
-| static IR drop | 2% per rail at 1.25 x virus power (top 1.2%, partition 0.4% at virus power) | summed: 0.682% (VDD), 0.395% (VSS); partition 0.106% and 0.109% at 44.6 mW; top 0.576% and 0.286% at 209.9 mW (pictures doc/images/ir_*_r042.png) | summed 0.726% and 0.471% |
+| static IR drop | 2% per rail at 1.25 x virus power (top 1.2%, partition 0.4% at virus power) | summed over both levels at 1.25 x virus power: 0.852% (VDD), 0.494% (VSS) (at the virus power 0.682% and 0.395%); at the virus power, partition 0.106% and 0.109% at 44.6 mW, top 0.576% and 0.286% at 209.9 mW (pictures doc/images/ir_*_r042.png) | summed at 1.25 x virus power 0.726% and 0.471% |
 | latency, ADC to output | at most 11 cycles | 10 cycles, seen by the bench | the same |
 | timing loop | at most 12 cycles | 9 cycles; the bench's loop steps land where the 9-cycle model puts them | the same |
 | throughput (virus) | at least 14.35 outputs per cycle | 14.40 | the same |
@@ -87,11 +85,11 @@ Closed:
 
 Open:
 - The top's clk_fab leaves reach the band from tree buffers in the channel above u_group1. The ECO stage's leaf buffers keep the clock-pin slew low, but the leaf wires still run round u_group1 (runs/r039).
-- The partition's setup slack at sign-off is +0.069 ns (r040: +0.198 ns), from common_spacing[6] into a phase accumulator, down from release run 1's with the area measures (runs/r042). Its hold is +0.0214 ns (fast), from adc_data[1] into the capture word register.
+- The partition's setup slack at sign-off is +0.069 ns, from common_spacing[6] into a phase accumulator (runs/r042). Its hold is +0.0214 ns (fast), from adc_data[1] into the capture word register.
 - The partition's utilization, 55.9%, lies 0.1 point inside the floorplan check's band.
 - The top's first global route overflows in 1 gcell over a partition and 37 elsewhere, 36 of them the clk_smp port net's row over the mirrored SRAM (capacity 2, usage 3); the detailed route ends with 0 markers at every stage (runs/r042).
-- The top's VDD drop is 0.576%, within the top's 1.2% share.
-- 43 nets still cross the gain-schedule SRAM on TopMetal1, rate-estimator and sample-register nets between logic above and below it; the route over it was clean on both builds of runs/r042, but with the SRAM in R0 it depended on the placement (runs/r035, r039, r041).
+- The top's VDD drop is 0.576%, within the top's 1.2% share but about half of it, set by one corner: the worst cell stands in the east margin at the band's north-east corner (u_rate_estimator/clock_delay_leaf_6413200 at (1568, 1927) um, doc/images/ir_asfe_VDD_r042.png), and the cause there has not been traced.
+- 43 nets still cross the gain-schedule SRAM on TopMetal1, rate-estimator and sample-register nets between logic above and below it; with the SRAM mirrored, two placements have been routed (runs/r042: trial T2, and the candidate build that release run 3 reproduced), both with 0 markers, so a clean route on other placements is not shown.
 - The flow's final timing report counts the antenna diodes on a net as fanout (fanout7154/X: 13 against 8, 5 of them diodes); sign-off's fanout check leaves them out and passes.
 - The diodes at the partition edges were needed in release 1.1 (`make probe-edge-diodes`, runs/r036); the probe was not run on release 1.2.
 - One partition mutant survives, above the bar: a squarer bit stuck at 1 that adds 1 to every c*c, which changes no ranking and no bit of the reported metric (runs/r039), left undecided by the mutant check.
@@ -119,7 +117,7 @@ This runs scripts/ci.sh: the lock and the function checks of both levels (design
 make signoff
 ```
 
-This runs scripts/release.sh: the partition from synthesis to GDS with its ECO stage and views, the top from synthesis to GDS on a copy of those views with its own ECO stage, `signoff run --release` on signoff/track_group.toml and on signoff/asfe.toml with the build folders it made, then every own check (floorplan and taps at both levels, flat timing in every mode at slow, typical and fast, flat skew, summed IR per rail, scan shift at both levels, four-state reset at both levels, reset skew, BIST on the final netlists, bench figures), the hand-off views with their readback and the IR pictures. The partition's sign-off runs beside the top's back end, and the own checks in three groups once the top is signed off; at most fourteen threads run at once (six for each back end, eight for each sign-off run). It stops on nothing and ends with one PASS or FAIL line per level and per check in build/release/summary.txt. Release 1.2's release run 3 took 1 hour 48 minutes (runs/r042), its first 1 hour 33 minutes (runs/r040_release_1_2_run_1.rst), release 1.1's release run 2 hours 59 minutes (runs/r036_release_1_1_run_2.rst), its first release run 1 hour 47 minutes (runs/r034). Release 1.0's release run 4 took 2 hours 44 minutes (runs/r029_release_run_4.rst), release run 3 2 hours 37 minutes (runs/r028_release_run_3.rst), release run 2 3 hours 46 minutes (runs/r026_release_run_2.rst); release run 1 took 3 hours 42 minutes and ran the sign-off without --release, which the script passes from commit 235122f on.
+This runs scripts/release.sh: the partition from synthesis to GDS with its ECO stage and views, the top from synthesis to GDS on a copy of those views with its own ECO stage, `signoff run --release` on signoff/track_group.toml and on signoff/asfe.toml with the build folders it made, then every own check (floorplan and taps at both levels, flat timing in every mode at slow, typical and fast, flat skew, summed IR per rail, scan shift at both levels, four-state reset at both levels, reset skew, BIST on the final netlists, bench figures), the hand-off views with their readback and the IR pictures. The partition's sign-off runs beside the top's back end, and the own checks in three groups once the top is signed off; at most fourteen threads run at once (six for each back end, eight for each sign-off run). It stops on nothing and ends with one PASS or FAIL line per level and per check in build/release/summary.txt. It takes about 1 hour 48 minutes on 15 cores (release 1.2's release run, runs/r042).
 
 `make final-track_group` takes the partition on to GDS, and `signoff run signoff/track_group.toml` is its whole sign-off run. The top's sign-off names its build folders in [vars]: `signoff run signoff/asfe.toml -D top_build=... -D partition_build=... -D partition_views=... -D partition_signoff=...`.
 
