@@ -109,7 +109,7 @@ The project needs these tools on the machine:
 make ci
 ```
 
-This runs scripts/ci.sh: the lock and the function checks of both levels (design, bench, mutants and coverage) through `signoff run --only`, the model's own test, the reset-skew check, the partition flow from synthesis through placement with the floorplan check and the antenna readback of its abstract, the top's synthesis, and `signoff run --early` on both levels. It took 27 minutes on 15 cores for commit 0a4bb04, run at low priority beside the release run.
+This runs scripts/ci.sh: the lock and the function checks of both levels (design, bench, mutants and coverage) through `signoff run --only`, the model's own test, the reset-skew check, the partition flow from synthesis through placement with the floorplan check and the antenna readback of its abstract, the top's synthesis, and `signoff run --early` on both levels. It takes about 25 minutes on 15 cores (1,498 s for commit 9508367).
 
 ## Release command
 
