@@ -720,10 +720,11 @@ Against release 1.0 the integrator sees these changes: the top's clock reaches i
 
 In release 1.0 the flat check counted the velocity inputs' minimum input delay from the mean arrival over all sinks, where the partitions' earlier registers pull it down at the fast corner, and read +0.001 ns of hold on vel_word[9]. Counted from the top's own registers, as the budgets and the top's sign-off count it, the same path reads +0.205 ns in release 1.1.
 
-The abstracts' pin antenna areas let an antenna check that reads the block through its LEF see the nets into the partitions. The diodes that the top's flow puts at the partition edges stay: with them disconnected, 32 nets into the partitions break the antenna ratio on release 1.1's layout (`make probe-edge-diodes`, runs/r036). The chip's antenna run should still read the block's GDS flat.
+The abstracts' pin antenna areas let an antenna check that reads the block through its LEF see the nets into the partitions. The diodes that the top's flow puts at the partition edges stay: with them disconnected, 34 nets into the partitions break the antenna ratio on release 1.2's layout (`make probe-edge-diodes`, runs/r043). The chip's antenna run should still read the block's GDS flat.
 
 Open items:
 
 - The partition's sign-off slack is +0.069 ns for setup and +0.0214 ns for hold, and its utilization 55.9% lies 0.1 point inside the floorplan check's band (runs/r042).
 - The partition synthesizes to 37,890 cells against a first estimate of 18,000 (runs/r015_partition_timing_rewrite.rst), which the die size already reflects.
 - One partition mutant survives, above the bar: a squarer bit stuck at 1 that adds 1 to every square, which changes no ranking and no bit of the reported metric (runs/r039).
+- The top's static VDD drop, 0.576% on the virus, uses about half of the top's 1.2% share. It is set by one east-margin rail at the band's north edge whose single VDD stack carries 133.7 uA to four register-tree clock buffers and four clock delay cells (runs/r043).

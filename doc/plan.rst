@@ -431,10 +431,10 @@ The chip grid feeds each rail at x = W/6, W/2 and 5W/6 on the north and south ed
 Grid against the sign-off drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off runs of release 1.2 under the power virus (runs/r042; the figures per level stand in the integration notes, section Supplies, table Power and static IR drop) measure how much of each share the grid uses. The cell names and places below are read from that run's IR pictures (doc/images/ir_*_r042.png).
+The sign-off runs of release 1.2 under the power virus (runs/r042; the figures per level stand in the integration notes, section Supplies, table Power and static IR drop) measure how much of each share the grid uses. The cell names and places below are read from that run's IR pictures (doc/images/ir_*_r042.png) and from runs/r043, which built the same layout again and traced the top's worst VDD rail.
 
-- Partition: 1.27 mV (VDD) and 1.31 mV (VSS) at 44.6 mW, 0.106% and 0.109% of 1.2 V against its 0.4%, about a quarter of the share. The estimate above (0.45 mV in rails and stacks) is about a third of that; the rest is the drop along the TopMetal1 stripes from the partition's edges to its middle and the current of the capture buffers' pin buffers, in the row beside the capture buffers' halo where the worst VSS cell sits (capture_pin_buffer_5 at (520, 586) um). The worst VDD point is at the west edge beside lane 1 (a decap cell at (64, 447) um). The stripes' pitch, set by the top's signal tracks, leaves the margin: the share would allow about four times the drop.
-- Top: 6.91 mV (VDD) and 3.43 mV (VSS) at 209.9 mW with the six taps per rail, 0.576% and 0.286% against 1.2%, about half the share on VDD. Both worst cells stand in the east margin at the band's north-east corner: u_rate_estimator/clock_delay_leaf_6413200 at (1568, 1927) um on VDD and the clk_smp register-tree buffer clkbuf_5_28_1_clk_smp_regs at (1568, 1931) um on VSS. On the VDD picture most of the band lies in the three lowest of its ten steps (below 2.1 mV), so the figure is set by that corner rather than by the current crossing the stripes. The corner's cells take their supply from margin rails joined to the stripes through two-cut stacks; in release 1.1 a worst cell of this kind was traced to one east-margin rail carrying 101.6 uA through its single stack (runs/r037). The corner of release 1.2 has not been traced.
+- Partition: 1.27 mV (VDD) and 1.31 mV (VSS) at 44.6 mW, 0.106% and 0.109% of 1.2 V against its 0.4%, about a quarter of the share. The estimate above (0.45 mV in rails and stacks) is about a third of that; the rest is the drop along the TopMetal1 stripes from the partition's edges to its middle and the current of the capture buffers' pin buffers, in the row beside the capture buffers' halo where the worst VSS cell sits (capture_pin_buffer_5 at (520, 586) um). The worst VDD point is a rail at y = 446.04 um near the west edge that holds g_track[1]'s lane clock leaf buffer and Farrow registers (runs/r043). The stripes' pitch, set by the top's signal tracks, leaves the margin: the share would allow about four times the drop.
+- Top: 6.91 mV (VDD) and 3.43 mV (VSS) at 209.9 mW with the six taps per rail, 0.576% and 0.286% against 1.2%, about half the share on VDD. Both worst cells stand in the east margin at the band's north-east corner: u_rate_estimator/clock_delay_leaf_6413200 at (1568, 1927) um on VDD and the clk_smp register-tree buffer clkbuf_5_28_1_clk_smp_regs at (1568, 1931) um on VSS. On the VDD picture most of the band lies in the three lowest of its ten steps (below 2.1 mV), so the figure is set by that corner rather than by the current crossing the stripes. A margin rail is joined to the margin's VDD stripe by one two-cut stack of about 42 ohm, and the worst cell's rail (y = 1927.80 um, shared by the rows on either side of the band's north edge) feeds four sg13g2_buf_16 buffers of the sample clock's register tree and four clock delay cells: 133.7 uA through that stack give 5.6 mV of the 6.9 mV (runs/r043; the same mechanism as in release 1.1, runs/r037). A second VDD stack per margin rail, or register-tree buffers spread over more rails, would lower it; neither has been tried.
 - Both levels summed and scaled by 1.25: 0.852% (VDD) and 0.494% (VSS) against 2% per rail.
 
 The grid was sized for the signal tracks, not for the drop, and the drop shows that this is safe: the summed, scaled drop uses about 43% of the 2% on VDD. A smaller stripe share would give the top more TopMetal1 tracks over the partitions, which the routing of u_group0's nets across u_group1 could use.

@@ -556,3 +556,13 @@ One row per run that decided something. WNS and TNS are setup at the slow corner
      - SIGNOFF PASS at both levels; every own check passes (partition utilization 55.9%, clk_fab spares 20.5 um from the slave); flat skew 0.535 ns slow; summed IR 0.682%
      - partition 486,916 um2 of cells, 55.9% utilization; top 240,205 um2
      - r042_area_slave_sram_and_release_run_3.rst
+   * - release 1.2 built again: make signoff from a clean checkout of 820495b, the edge-diode probe and the top's worst IR cell
+     - both
+     - sign-off under --release and own checks
+     - +0.069 (track_group), +0.278 (asfe)
+     - 0.000
+     - +0.0214 (track_group), +0.039 (asfe)
+     - as r042
+     - SIGNOFF PASS at both levels, every own check passes, figures and pictures equal to r042's; 34 nets need the edge diodes; the top's worst VDD rail carries 133.7 uA through one stack
+     - as r042
+     - r043_release_1_2_rebuild_edge_diodes_and_top_ir.rst

@@ -81,17 +81,17 @@ Closed:
 - Own checks passing in runs/r042: floorplan at both levels (partition utilization 55.9%, the clk_fab spare clusters 20.5 um from the slave's logic), flat timing over both levels in every mode and corner, flat sample-clock skew, summed IR, scan shift through every chain at both levels, four-state reset at both levels, reset skew, BIST on the final netlists from both starts, bench figures, hand-off views with their readback, IR pictures. Each own check has been seen to reject a bad input (make check-bad-...).
 - Power virus and IR: the virus run, its power and the worst drop per level and rail, summed over both levels, with one picture per level and rail (runs/r024_power_virus_and_ir.rst; release 1.2's figures in runs/r042).
 - Hand-off: `make handoff` builds GDS, abstract LEF with pin antenna areas, Liberty per corner, netlists, SPEF, SDCs and the spare list per level with a manifest (doc/integration.rst).
-- Repeatable builds: the release run reproduced the candidate build's figures at both levels (runs/r042).
+- Repeatable builds: the release run reproduced the candidate build's figures at both levels (runs/r042), and a second `make signoff` of 820495b gave the same sign-off figures and pictures equal byte for byte (runs/r043).
+- Edge diodes: on release 1.2's top, 34 nets into the partitions break the antenna ratio once the partition edge diodes are disconnected, so the diodes stay (`make probe-edge-diodes`, runs/r043).
 
 Open:
 - The top's clk_fab leaves reach the band from tree buffers in the channel above u_group1. The ECO stage's leaf buffers keep the clock-pin slew low, but the leaf wires still run round u_group1 (runs/r039).
 - The partition's setup slack at sign-off is +0.069 ns, from common_spacing[6] into a phase accumulator (runs/r042). Its hold is +0.0214 ns (fast), from adc_data[1] into the capture word register.
 - The partition's utilization, 55.9%, lies 0.1 point inside the floorplan check's band.
 - The top's first global route overflows in 1 gcell over a partition and 37 elsewhere, 36 of them the clk_smp port net's row over the mirrored SRAM (capacity 2, usage 3); the detailed route ends with 0 markers at every stage (runs/r042).
-- The top's VDD drop is 0.576%, within the top's 1.2% share but about half of it, set by one corner: the worst cell stands in the east margin at the band's north-east corner (u_rate_estimator/clock_delay_leaf_6413200 at (1568, 1927) um, doc/images/ir_asfe_VDD_r042.png), and the cause there has not been traced.
+- The top's VDD drop is 0.576%, within the top's 1.2% share but about half of it. It is set by one east-margin rail at the band's north edge (y = 1927.80 um), where four sg13g2_buf_16 buffers of the sample clock's register tree and four clock delay cells draw 133.7 uA through the rail's single VDD stack (runs/r043). No second stack per margin rail has been tried.
 - 43 nets still cross the gain-schedule SRAM on TopMetal1, rate-estimator and sample-register nets between logic above and below it; with the SRAM mirrored, two placements have been routed (runs/r042: trial T2, and the candidate build that release run 3 reproduced), both with 0 markers, so a clean route on other placements is not shown.
 - The flow's final timing report counts the antenna diodes on a net as fanout (fanout7154/X: 13 against 8, 5 of them diodes); sign-off's fanout check leaves them out and passes.
-- The diodes at the partition edges were needed in release 1.1 (`make probe-edge-diodes`, runs/r036); the probe was not run on release 1.2.
 - One partition mutant survives, above the bar: a squarer bit stuck at 1 that adds 1 to every c*c, which changes no ranking and no bit of the reported metric (runs/r039), left undecided by the mutant check.
 - The first cell estimates are not met: 37,890 partition cells after synthesis against 18,000 planned at the start (runs/r001, r015); the corrected plan of 36,000 logic cells holds (36,341 without buffers and ties).
 
